@@ -33,20 +33,27 @@ module rpe #(
 
   // Resets
   wire core_rst;
+  wire core_port_rst;
   wire ring_rst;
 
   rpe_reset_sync core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .port_rst  (core_port_rst)
   );
 
   rpe_reset_sync ring_reset (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .scan_mode (scan_mode),
-    .rst       (ring_rst)
+    .rst       (ring_rst),
+    // The ring's only output port is its chain's last register, so it
+    // gates no port
+    /* verilator lint_off PINCONNECTEMPTY */
+    .port_rst  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Configuration ring and core copy
@@ -97,6 +104,7 @@ module rpe #(
   rpe_job_intake intake (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .port_rst            (core_port_rst),
     .config_loaded       (config_loaded),
     .config_current      (config_current),
     .job_valid           (job_valid),
@@ -141,6 +149,7 @@ module rpe #(
   rpe_window_request request (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .port_rst            (core_port_rst),
     .fill_seen           (fill_seen),
     .ranked              (ranked),
     .rank_count          (rank_count),
@@ -442,6 +451,7 @@ module rpe #(
   rpe_result result (
     .clk          (core_clk),
     .rst          (core_rst),
+    .port_rst     (core_port_rst),
     .entry_refs   (entry_refs),
     .rank_pairs   (rank_pairs),
     .final_valid  (final_valid),

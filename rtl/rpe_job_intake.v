@@ -3,6 +3,7 @@
 module rpe_job_intake (
   input              clk,
   input              rst,
+  input              port_rst,
   input              config_loaded,
   input      [189:0] config_current,
   input              job_valid,
@@ -28,7 +29,7 @@ module rpe_job_intake (
 
   // Offer a beat; beat 3 needs a free entry
   wire entry_free = !occupied[write_index];
-  wire ready = config_loaded & (beat != 2'd3 | entry_free) & !rst;
+  wire ready = config_loaded & (beat != 2'd3 | entry_free) & !port_rst;
   wire take = job_valid & ready;
 
   // Sort the beat: a first beat restarts, a stray beat is dropped

@@ -4,7 +4,8 @@ module rpe_reset_sync (
   input  clk,
   input  rst_n,
   input  scan_mode,
-  output rst
+  output rst,
+  output port_rst
 );
 
   reg stage1;
@@ -19,5 +20,10 @@ module rpe_reset_sync (
 
   // Bypass the stages in test mode
   assign rst = scan_mode ? !rst_n : stage2;
+
+  // Gate the ports from the second stage in every mode. It equals rst in
+  // functional mode, and in test mode it leaves no path from the reset pin
+  // through the bypass to an output port.
+  assign port_rst = stage2;
 
 endmodule

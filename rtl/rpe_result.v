@@ -3,6 +3,7 @@
 module rpe_result (
   input              clk,
   input              rst,
+  input              port_rst,
   input      [1023:0] entry_refs,
   input      [23:0]  rank_pairs,
   input              final_valid,
@@ -106,7 +107,7 @@ module rpe_result (
   reg        wait_valid;
   reg [95:0] wait_data;
 
-  wire taken = out_valid & res_ready & !rst;
+  wire taken = out_valid & res_ready & !port_rst;
   wire push = found_end;
   wire to_out = push & (!out_valid | (taken & !wait_valid));
   wire to_wait = push & !to_out;
@@ -137,7 +138,7 @@ module rpe_result (
     if (to_wait)
       wait_data <= job_result;
 
-  assign res_valid = out_valid & !rst;
+  assign res_valid = out_valid & !port_rst;
   assign res_data = out_data;
   assign result_taken = taken;
   assign result_busy = found_valid | found_end | best_valid | out_valid | wait_valid;

@@ -3,6 +3,7 @@
 module rpe_window_request (
   input              clk,
   input              rst,
+  input              port_rst,
   input              fill_seen,
   input      [1:0]   ranked,
   input      [3:0]   rank_count,
@@ -211,7 +212,7 @@ module rpe_window_request (
     end
   endgenerate
 
-  assign req_valid = request_valid & !rst;
+  assign req_valid = request_valid & !port_rst;
   assign req_data = request_data;
   assign fill_accept = hit_window | hit_original;
   assign requested = done;
