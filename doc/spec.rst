@@ -362,8 +362,10 @@ Each reset pin passes through ``rpe_reset_sync``, which synchronizes both
 its assertion and its release. The ports of a domain and its logic therefore
 enter and leave reset on the same edge, and no neighbouring block sees an
 asynchronous edge on ``job_ready``, ``req_valid`` or ``res_valid``. In scan
-mode the synchronizer is bypassed so that the resets can be controlled from
-the pins.
+mode the synchronizer is bypassed so that the resets of the logic can be
+controlled from the pins. The three ports are gated from the synchronizer's
+second stage in every mode, so no path runs from a reset pin to an output
+port while the synchronizer is bypassed.
 
 Clock gating and power
 ----------------------
@@ -390,12 +392,18 @@ per 2,240 cycles, early exit on), both for standard-cell power.
 Test
 ----
 
-Full scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``,
-stitched by placement. ``scan_en`` drives every clock gate's test enable,
-and ``scan_mode`` bypasses the reset synchronizers. The reset synchronizer
-flops are the only flops without scan. No chain ends on a synchronizer's
-first stage. The ASAP7 scan flop has only an inverted output, so every
-stage of a chain inverts; the chain flush accounts for it.
+Full scan uses 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. The
+flops of ``core_clk`` are ordered by clock-gate domain, the ungated root
+first and shallow gates before deep ones, and by placement inside each
+domain, then cut into 15 chains of equal length. Neighbours in a chain then
+share a clock branch, so shift-mode hold sees the skew between branches only
+where one domain ends and the next begins.
+
+``scan_en`` drives every clock gate's test enable, and ``scan_mode``
+bypasses the reset synchronizers. The reset synchronizer flops are the only
+flops without scan. No chain ends on a synchronizer's first stage. The
+ASAP7 scan flop has only an inverted output, so every stage of a chain
+inverts, and the chain flush accounts for it.
 
 Floorplan
 ---------
