@@ -83,7 +83,24 @@ foreach gate $root_gates {
 
 # Split every large leaf gate into copies by position, each gating its own part of the registers.
 # A gate over several hundred registers sits above a deep tree of its own, so its clock pin is
-# clocked far ahead of its registers and its enable loses that time.
+# clocked far ahead of its registers and its enable loses that time. The registers are halved
+# along the longer side of their box, again and again, so that each copy serves a compact group:
+# a cut along x alone left one copy over registers beside two macros 70 um apart.
+proc bisect_loads {loads parts} {
+  if {$parts < 2} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set lower [expr {$parts / 2}]
+  set cut [expr {[llength $loads] * $lower / $parts}]
+  return [concat [bisect_loads [lrange $loads 0 [expr {$cut - 1}]] $lower] \
+    [bisect_loads [lrange $loads $cut end] [expr {$parts - $lower}]]]
+}
+
 proc split_gate {block gate limit} {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -96,12 +113,9 @@ proc split_gate {block gate limit} {
   if {$parts < 2} {
     return 0
   }
-  set loads [lsort -integer -index 1 $loads]
   set master [$gate getMaster]
-  for {set part 0} {$part < $parts} {incr part} {
-    set first [expr {$part * [llength $loads] / $parts}]
-    set last [expr {($part + 1) * [llength $loads] / $parts - 1}]
-    set members [lrange $loads $first $last]
+  set part 0
+  foreach members [bisect_loads $loads $parts] {
     set x 0
     set y 0
     foreach member $members {
@@ -128,6 +142,7 @@ proc split_gate {block gate limit} {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    incr part
   }
   return $parts
 }
@@ -179,6 +194,76 @@ foreach gate $root_gates {
 # Buffer the long clock wires that the new root connections left
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# Give the far registers and gates of each tree net a buffer of their own. The tree builder joins the sinks of
+# its last level to the nearest branch buffer however far they lie: on the routed layout of the
+# first pass, one branch buffer drove ten registers over 73 um of wire, and their clock pins
+# slewed 106 ps at TT. The far sinks are halved along the longer side of their box until each
+# group fits within the reach, and each group gets a buffer at its centre. Trunk buffers are left
+# alone, since the tree builder spaces them on purpose.
+proc far_groups {loads reach} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {[llength $loads] / 2}]
+  return [concat [far_groups [lrange $loads 0 [expr {$cut - 1}]] $reach] [far_groups [lrange $loads $cut end] $reach]]
+}
+set leaf_master [[ord::get_db] findMaster $clock_leaf_cell]
+set leaf_reach [expr {int($clock_leaf_reach_um * 1000)}]
+set leaf_count 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" && ![is_clock_gate $driver]} {
+    continue
+  }
+  lassign [$driver getOrigin] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getOrigin] x y
+    if {abs($x - $dx) + abs($y - $dy) > $leaf_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr leaf_nets
+  foreach group [far_groups $far $leaf_reach] {
+    set x 0
+    set y 0
+    foreach member $group {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    incr leaf_count
+    set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaf_count"]
+    set driven [odb::dbNet_create $block "clock_leaf_net_$leaf_count"]
+    $driven setSigType CLOCK
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+progress clock "far sinks: $leaf_count leaf buffers on $leaf_nets tree nets, reach $clock_leaf_reach_um um"
 estimate_parasitics -placement
 
 # Return the late clock arrival at a pin at the slow corner, in ps

@@ -70,9 +70,9 @@ global_route -start_incremental
 if {[info exists ::env(RPE_ECO_EDITS)]} {
   source $::env(RPE_ECO_EDITS)
 } else {
-  repair_design
+  repair_design -slew_margin $slew_margin_percent
   repair_timing -setup -setup_margin $setup_margin_ps
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
 

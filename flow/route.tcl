@@ -33,7 +33,7 @@ progress route "after global routing: [timing_summary]"
 
 # Repair what global routing moved, and route the changes incrementally
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -99,6 +99,12 @@ set macro_strap_m5 {width 0.120 spacing 0.072 pitch 1.056 offset 0.264}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
+# Bumps for the static drop analysis: the nominal pitch, and the pad whose footprint feeds the straps
+set bump_layer M9
+set bump_pitch_um 50
+set bump_pad_um 16
+set bump_point_step_um 2
+
 # Placement
 set place_vts {LVT}
 set place_corners {slow SS}
@@ -112,6 +118,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set setup_margin_ps 0
 set hold_margin_ps 10
+# The ECO round repairs hold to a wider margin, because sign-off's extraction read hold 5 ps
+# worse than the flow's own on the first routed layout (run s1)
+set eco_hold_margin_ps 20
+# Electrical repair after routing keeps 5% below the slew limit, because sign-off's extraction
+# read 12 pins 1% over the limit that the flow's repair had met (run s1)
+set slew_margin_percent 5
 set hold_buffer_percent 40
 set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_pad_tolerance_ps 8
@@ -119,6 +131,9 @@ set clock_pad_step_ps 28
 set clock_pad_limit 16
 set clock_latency_percentile 0.90
 set clock_gate_split 250
+# Tree sinks farther than the reach from their branch buffer get a buffer of their own
+set clock_leaf_cell BUFx8_ASAP7_75t_L
+set clock_leaf_reach_um 30
 set clock_macro_lead_ps 40
 set clock_macro_wire_ps 30
 set shift_hold_cell BUFx2_ASAP7_75t_L
