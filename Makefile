@@ -29,7 +29,7 @@ FINAL_DB := $(BUILD)/final/$(DESIGN)_final.odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN)_final.gds
 VIEWS := $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib
 
-.PHONY: all synth floorplan pdn place clock cts route eco final gds picture place-picture views signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan pdn place clock cts route eco final gds picture place-picture views bumps signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
 all: place
 
 # Case files from the C model
@@ -138,13 +138,23 @@ $(BUILD)/views/$(DESIGN)_FF.lib: flow/views.tcl sdc/$(DESIGN)_func.sdc $(FINAL_D
 	@grep "^views:" $(BUILD)/views/views_FF.log
 views: $(VIEWS) $(FINAL_GDS)
 
-# Full sign-off and the project's own checks on the final layout
+# Bump sources of the static drop analysis, at the nominal and the widest allowed pitch; the
+# generated files are committed
+bumps: $(PDN_DB)
+	RPE_BUMP_DB=$(PDN_DB) RPE_BUMP_PITCH=50 $(OPENROAD) -no_init -exit flow/bumps.tcl | grep "^bumps:"
+	RPE_BUMP_DB=$(PDN_DB) RPE_BUMP_PITCH=55 $(OPENROAD) -no_init -exit flow/bumps.tcl | grep "^bumps:"
+
+# Full sign-off, recorded in runs/signoff.csv, the static drop at the widest bump pitch and over the
+# straps alone (the block's own share), and the project's own checks on the final layout
 signoff: $(FINAL_GDS) $(VIEWS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --out build/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=bumps55 --only ir --out build/signoff/ir-wide
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=straps --only ir --out build/signoff/ir-straps
 	tests/scan/run.sh $(FINAL_DB) $(BUILD)/place/scan_chains.txt
 	tests/xcheck/run.sh
-	tests/metrics/run.sh $(FINAL_DB)
-	tests/power/run.sh $(FINAL_DB)
+	tests/xcheck/run.sh --netlist $(FINAL_DB)
+	tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB)
+	tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB)
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PLACE_DB)
@@ -152,7 +162,7 @@ check-floorplan: $(PLACE_DB)
 
 # Sign-off runs for CI
 signoff-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 signoff-early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out build/signoff/ci-early
 signoff-ci: signoff-bench signoff-early

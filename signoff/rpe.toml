@@ -1,8 +1,11 @@
-include = "signoff/rpe.limits.toml"
+include = ["signoff/rpe.limits.toml", "signoff/rpe.$feed.toml"]
 design = "design.json"
 
 [vars]
 build = "build/rpe"
+# Supply feed of the static drop analysis: bumps50 (nominal), bumps55 (the widest pitch that the
+# integration notes allow) or straps (the block's own grid alone)
+feed = "bumps50"
 
 [files]
 synth = "$build/synth/rpe_synth.v"
