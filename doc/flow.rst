@@ -2,11 +2,11 @@ Capelin-RPE implementation flow
 ===============================
 
 The block is implemented flat on ASAP7 by a small Tcl flow in ``flow/``,
-driven by ``make``. Each stage reads the database of the stage before it and
-writes its own, ``build/rpe/STAGE/rpe_STAGE.odb``, together with its log and
-reports. The settings of every stage are in ``flow/setup.tcl``, and the
-constraints of the two modes are ``sdc/rpe_func.sdc`` and
-``sdc/rpe_shift.sdc``.
+driven by ``make``. Each stage from synthesis to ``final`` reads the result
+of the stage before it and writes its own, ``build/rpe/STAGE/rpe_STAGE.odb``,
+together with its log and reports. The settings of every stage are in
+``flow/setup.tcl``, and the constraints of the two modes are
+``sdc/rpe_func.sdc`` and ``sdc/rpe_shift.sdc``.
 
 Stages
 ------
@@ -35,29 +35,71 @@ Stages
      - ``rpe_place.odb``
      - Global placement, scan chains, repair, legalization, checks
    * - ``clock``
-     - ``flow/clock.tcl``
+     - ``flow/clock.tcl``, ``flow/shift_hold.tcl``
      - ``rpe_clock.odb``
-     - Clock trees, constraints again with propagated clocks, timing repair
+     - Root gates at the clock pin, large gates split, clock trees, far
+       sinks buffered, branches balanced, functional repair, shift-mode hold
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``rpe_route.odb``
+     - Global route, repair with a 5% slew margin, incremental global route,
+       fill, detailed route, antenna check and jumper repair
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``rpe_eco.odb``
+     - One ECO round on the routed database, or the database passed on
+       unchanged when it is clean
+   * - ``final``
+     - ``flow/finish.tcl``
+     - ``rpe_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``
+     - Supply connection, database, DEF, netlist without fill and taps,
+       extracted SPEF, SDC, timing report and figures
+   * - ``gds``
+     - ``flow/stream.py`` (KLayout)
+     - ``build/rpe/final/rpe_final.gds``
+     - DEF streamed with the platform's layer map and merged with the kit's
+       cell layouts
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``build/rpe/views/``: ``rpe.lef``, ``rpe_SS.lib``, ``rpe_FF.lib``
+     - Liberty at SS and FF, one corner per OpenROAD session, and the LEF
+       abstract from the slow session
+   * - ``bumps``
+     - ``flow/bumps.tcl``
+     - ``signoff/rpe.bumps50.toml``, ``signoff/rpe.bumps55.toml``
+     - Feed points of the static drop analysis at the nominal and the widest
+       bump pitch
+   * - ``signoff``
+     - ``Makefile``
+     - ``build/signoff/full``, ``build/signoff/ir-wide``,
+       ``build/signoff/ir-straps``, ``build/checks``
+     - The whole sign-off run with ``--record``, the drop check at the widest
+       pitch and with the straps fed, and the project's own scripts
 
-``flow/eco.tcl`` runs one ECO round on a routed database, which you name by
-``RPE_ECO_START``. It reads the sign-off parasitics, applies the round's
-edits from the Tcl file named by ``RPE_ECO_EDITS`` (or repairs setup and
-hold), moves only new and resized cells, and reroutes.
+A result named without a folder is in ``build/rpe/STAGE``.
 
-You run the flow from the repository root, for example ``make place``. The
-flow uses ``RPE_THREADS`` threads (8 unless you set it). Each stage keeps a
-stamp with the SHA-256 of its scripts, its sources and the previous stage's
-result, and rewrites the stamp only when a hash differs. A stage is
-therefore redone when the content of one of its inputs changes, and a file
-that is only touched starts nothing. A comment change in the RTL reruns
-synthesis, which writes the same netlist, so the floorplan is kept.
+You run the flow from the repository root, for example ``make place``.
+``make`` with no target builds through placement, and ``make cts`` is the
+same as ``make clock``. The flow uses ``RPE_THREADS`` threads (8 unless you
+set it). Each stage from synthesis to ``final`` keeps a stamp with the
+SHA-256 of its scripts, its sources and the previous stage's result, and
+rewrites the stamp only when a hash differs. A stage is therefore redone
+when the content of one of its inputs changes, and a file that is only
+touched starts nothing. A comment change in the RTL reruns synthesis, which
+writes the same netlist, so the floorplan is kept. The GDS and the views
+follow the final database by file date. ``make bumps`` reads the power grid
+database alone, and its files are committed, so you run it only after a
+change to the grid or to the bump rules.
 
 On 8 threads, synthesis takes about 30 s, the floorplan 5 s, the power grid
 45 s, placement 6 minutes (4 of them in timing-driven global placement) and
-the clock tree 5 minutes.
+the clock tree 5 minutes. Detailed routing takes about 75 minutes (run r2).
 
 ``make check-floorplan`` holds the placed database and the flow settings to
-the floorplan and scan targets, and ``make ci`` runs ``.ci/run``.
+the floorplan and scan targets, ``make signoff-ci`` runs the sign-off parts
+of CI, and ``make ci`` runs ``.ci/run``. ``make picture`` draws
+``doc/rpe_layout.png`` from the GDS, and ``make place-picture`` draws
+``doc/rpe_place.png`` from the placed database.
 
 Synthesis
 ---------
@@ -316,15 +358,19 @@ two reset synchronizers. These are found by structure: a flop whose input
 comes straight from a reset port, or from such a flop. Every scan flop's
 ``SE`` and every clock gate's test enable go to ``scan_en``.
 
-After global placement, the ``core_clk`` flops are cut into 15 vertical
-strips of equal count, one chain each, and each chain runs up the west half of
-its strip and down the east half. Chain 15 holds the ``ring_clk`` flops. A
-flop belongs to the clock port found behind its clock gates. No chain ends on
-the first stage of a synchronizer (a flop fed straight from a flop of the
-other clock). Because ``SDFHx1`` has only ``QN``, every stage inverts.
-``build/rpe/place/scan_chains.txt`` records each chain's clock, length and
-output inversion, and then every flop in order with its inversion relative to
-``scan_in``, for the scan flush simulation.
+After global placement, the ``core_clk`` flops are ordered by clock domain.
+The ungated flops come first, then the flops of each clock gate together,
+shallow gates before deep ones. Inside a domain the order runs up one
+column 10 um wide and down the next. The order is then cut into 15 chains
+of equal length, so neighbours in a chain share a clock branch and
+shift-mode hold sees the skew between branches only where one domain ends
+and the next begins. Chain 15 holds the ``ring_clk`` flops in the same
+order. A flop belongs to the clock port found behind its clock gates. No
+chain ends on the first stage of a synchronizer (a flop fed straight from a
+flop of the other clock). Because ``SDFHx1`` has only ``QN``, every stage
+inverts. ``build/rpe/place/scan_chains.txt`` records each chain's clock,
+length and output inversion, and then every flop in order with its
+inversion relative to ``scan_in``, for the scan flush simulation.
 
 Constraints
 -----------
@@ -376,10 +422,14 @@ the flow reads the constraints again after the clock tree with
 
 In shift mode every port has 5 ns, against ``ring_clk`` for the ring ports,
 ``ring_rst_n``, ``scan_in[15]`` and ``scan_out[15]``, and against
-``core_clk`` for the rest. Every input is driven by ``BUFx4_ASAP7_75t_L``,
-clocks included. Outputs carry 5 fF on the west, north and east edges and
-10 fF elsewhere. Cells and nets are derated by 5% early and late, and the
-macros by 10%, because their only view is typical.
+``core_clk`` for the rest. The reset pins are timed there as ordinary
+inputs, because ``scan_mode`` bypasses their synchronizers. ``job_ready``,
+``req_valid`` and ``res_valid`` are gated from the core reset synchronizer's
+second stage in every mode, so no path runs from a reset pin to an output
+port (the specification, section Clocks and resets). Every input is driven
+by ``BUFx4_ASAP7_75t_L``, clocks included. Outputs carry 5 fF on the west,
+north and east edges and 10 fF elsewhere. Cells and nets are derated by 5%
+early and late, and the macros by 10%, because their only view is typical.
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -423,25 +473,261 @@ No clock group or full false path is used, so every crossing keeps a bound.
 Clock tree
 ----------
 
-``flow/clock.tcl`` is a first version. It estimates clock wires on M5 and
-builds both trees from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` with a
-``BUFx12f`` root, with sink clustering and without the clock gates' insertion
-delay in the balancing. It then reads the constraints again with propagated
-clocks, repairs setup at the slow corner and hold at the fast corner with a
-10 ps margin, and legalizes.
+``flow/clock.tcl`` builds the trees of ``core_clk`` and ``ring_clk`` on the
+placed database, with the functional constraints at both corners. Clock
+wires are estimated on M5, whose resistance is well below the platform's
+clock wire figure.
+
+The two root gates, which feed the engine tree and the buffer tree, are
+found as the clock gates on the ``core_clk`` port net whose outputs reach
+other clock gates, and the stage stops unless there are exactly two. They
+are placed beside the ``core_clk`` pin on the south edge. The tree builder
+routes every sink of a net through the centre of that net's H-tree, so a
+root gate left among its sinks would pay the whole root tree before its
+own.
+
+A leaf gate over many registers sits above a deep tree of its own, so its
+clock pin is clocked well ahead of its registers and its enable loses that
+time. Every leaf gate of more than ``clock_gate_split`` = 250 registers is
+therefore split into as many copies as the limit requires, each with the
+gate's clock, enable and test enable. The registers are halved along the
+longer side of their bounding box, again and again, and each copy is placed
+at the centre of its part. A cut along x alone had left one copy over
+registers beside two macros 70 um apart. In run c7, 15 gates
+were split into 42 copies.
+
+The macro clock pins are taken off their nets before the tree is built, and
+the tree builder then runs with a ``BUFx12f_ASAP7_75t_L`` root, ``BUFx4``,
+``BUFx8`` and ``BUFx12f`` buffers, sink clustering, and without the clock
+gates' insertion delay in the balancing, because its delay buffers
+lengthened every branch to the deepest one. The root gates' clock pins are
+then moved to the port net, ahead of the root tree, and the tree buffers
+that fed them alone are removed.
+
+The tree builder joins the sinks of its last level to the nearest branch
+buffer however far they lie. On the first routed layout (run s1) one branch
+buffer drove ten registers over 73 um of wire, and their clock pins slewed
+106 ps at TT against the 60 ps limit. After the tree is built, every
+register or clock gate more than ``clock_leaf_reach_um`` = 30 um from the
+buffer or gate that drives its clock net therefore gets a ``BUFx8`` of its
+own. The far sinks of a net are halved along the longer side of their box
+until each group fits within the reach, and each group's buffer stands at
+its centre. Trunk buffers are left where the tree builder spaced them. Run
+c7 added 122 leaf buffers on 99 tree nets.
+
+The branches are then balanced by padding. The registers behind one leaf
+gate, or the ungated registers on one leaf net, form a group, and the 90th
+percentile of the groups' mean late arrival at the slow corner is the
+latency target. Each group at least 8 ps short of the target gets a chain of
+``BUFx4`` pad buffers at its gate's clock pin or at its leaf net, at most 16
+a pass. The first pass counts 28 ps a buffer, and the second corrects the
+first with the delay per buffer that the first gave. The two flops that
+drive the root gates' enables are left early, because those enables are
+timed against the root gates' early clock.
+
+Each macro is hung back on the tree of its own gate, through a buffer of its
+own beside the driver of the nearest net that is clocked early enough. A
+macro that comes out late is moved to a net nearer the root, and an early
+one is padded, so that each macro is clocked ``clock_macro_lead_ps`` = 40 ps
+ahead of the latency target. Clocking a macro early spares the hold buffers
+that a late macro needs on every input pin, and the address and data paths
+into the macros have the slack for it.
+``build/rpe/clock/latency_groups.rpt`` lists the mean latency of every group
+and macro against the target.
+
+The stage then reads the constraints again with ``clock_tree_built`` set, so
+that the port budgets count from the propagated mean arrival. It repairs
+setup at the slow corner and hold at the fast corner with the margins below,
+and legalizes. Last, ``flow/shift_hold.tcl`` reads the shift constraints
+with ``scan_en`` free, because the timer passes no edge through a clock gate
+whose test enable is held at 1. It buffers ``scan_en`` and the other nets
+that functional mode holds constant, repairs hold, and puts ``BUFx2``
+buffers right ahead of any endpoint that the repair leaves (RSZ-0064).
+
+.. list-table:: Clock stage, functional mode, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run c6
+     - Run c7
+   * - Setup WNS, slow corner
+     - -8.8 ps
+     - -1.4 ps
+   * - Hold WNS
+     - +9.6 ps
+     - +8.7 ps
+   * - Hold buffers
+     - 7,018
+     - 5,721
+
+Run c6 had the balanced tree without the far-sink buffers and with gates
+split along x alone. In run c7 the latency target was 392.6 ps, the
+branches and macros took 725 pad buffers, and setup TNS was -1.8 ps.
+
+Repair margins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Used by
+   * - ``setup_margin_ps``
+     - 0 ps
+     - Setup repair at the clock, route and ECO stages
+   * - ``hold_margin_ps``
+     - 10 ps
+     - Hold repair at the clock stage, in both modes, and at the route stage
+   * - ``eco_hold_margin_ps``
+     - 20 ps
+     - Hold repair in the ECO round
+   * - ``slew_margin_percent``
+     - 5%
+     - Electrical repair at the route stage and in the ECO round
+
+The ECO round repairs hold to 20 ps, because on the first routed layout
+(run s1) sign-off's extraction read hold 5 ps worse than the flow's own.
+Repair after routing keeps 5% below the slew limit, because on the same
+layout sign-off's extraction read 12 pins 1% over the limit that the flow's
+repair had met.
+
+Routing
+-------
+
+``flow/route.tcl`` reads the clock-tree database with the functional
+constraints at both corners. Global routing uses M2 to M7 for signals and
+M4 to M7 for clocks, with the platform's 25% resource reduction on every
+signal layer and up to 30 congestion iterations, and the router stops the
+stage on overflow. On the global routes, slew, capacitance and fanout are
+repaired with the slew margin, then setup and hold, and the cells are
+legalized. The changed nets are routed again by incremental global routing.
+Fill and decap cells go in before detailed routing, so that the router sees
+them.
+
+After detailed routing the stage counts the router's violations
+(``build/rpe/route/drc.rpt``) and checks antennas. If any net breaks an
+antenna rule, jumpers are inserted, the design is routed in detail again
+and the antennas are checked again. The routed database is written before
+the stage's figures (``route.rpt``).
+
+ECO round
+---------
+
+``flow/eco.tcl`` runs one ECO round on a routed database, the route stage's
+result unless you name another by ``RPE_ECO_START``. It reads a sign-off
+run's parasitics when the folder named by ``RPE_ECO_SPEF_DIR``
+(``build/signoff/rpe/parasitics`` unless you set it) holds ``SS.spef`` and
+``FF.spef``, as a sign-off run writes them, and otherwise extracts its own
+with the platform's rules.
+When setup and hold slack are not negative and no pin breaks its slew or
+capacitance limit, the round copies the start database to ``rpe_eco.odb``
+unchanged and ends. Fanout is not counted, because its check crashes the
+timer on this database.
+
+Otherwise the round removes the fill and starts an incremental global route.
+It repairs slew and capacitance with the slew margin, then setup, then hold
+to 20 ps, or instead sources the Tcl file named by ``RPE_ECO_EDITS``, in
+which you write the round's edits as plain commands. The cells are legalized
+next. The existing cells are left movable as well, because with all of them
+held the legalizer found no site for the hold buffers beside the ports
+(DPL-0036). The wires of every signal and clock net on a cell that was
+added, resized or moved are destroyed, and these nets are routed again by
+incremental global routing and detailed routing. The round then fills the
+gaps, connects the supplies and writes the database. It ends by extracting
+fresh parasitics and printing the setup and hold slack and the count of slew
+and capacitance violations left.
+
+The stamp of ``make eco`` covers neither variable, so for a round of your
+own you run the script itself, for example::
+
+   RPE_ECO_EDITS=EDITS.tcl openroad -no_init -exit flow/eco.tcl
+
+Hand-off files
+--------------
+
+``flow/finish.tcl`` connects every supply pin and writes the final database
+and its DEF before extraction, which drops the router's patches. The
+netlist leaves out fill and tap cells. Parasitics are extracted with the
+platform's rules into one SPEF, because the kit has one rule set, and the
+timer reads it back at both corners. The stage then writes the functional
+constraints as read, reports both corners and records the slack, cell
+count, areas and utilization in ``build/rpe/final/final.rpt``.
+
+``flow/stream.py`` reads the DEF with the layer map and reader settings of
+the platform's KLayout technology and merges the kit's cell layouts. It
+names every LEF by its full path, because the technology finds them
+relative to the DEF's folder and a DEF read from elsewhere loses its vias
+with only a warning. It stops on a cell without a layout. The kit ships no
+layout of its fakeram macros, so they stay empty cells in the GDS.
+
+``flow/views.tcl`` runs once for each corner (``RPE_VIEW_CORNER`` is
+``slow`` or ``fast``) and loads that corner alone, because with both loaded
+every view takes the slow clock-to-output. It writes
+``build/rpe/views/rpe_views.sdc``, the functional constraints without
+``set_driving_cell``, because the timing model would otherwise count the
+input driver into every arc. It reads the final database and SPEF and
+writes the Liberty view of its corner, and the slow session also writes the
+LEF abstract. The integration notes list the views.
+
+``flow/bumps.tcl`` places each rail's bumps on a square array over the die,
+VSS half a pitch diagonally from VDD, and writes one feed point every 2 um
+of M9 strap under each 16 um pad. ``make bumps`` writes the files for the
+nominal 50 um pitch and for the widest, 55 um (see the integration notes,
+section Static drop budget).
+
+Sign-off
+--------
+
+``make signoff`` builds the GDS and the views, then runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Output
+     - Judges
+   * - ``signoff run signoff/rpe.toml --record``
+     - ``build/signoff/full``, ``runs/signoff.csv``
+     - Every check, with the drop fed at the bumps on a 50 um pitch
+   * - ``signoff run ... -D feed=bumps55 --only ir``
+     - ``build/signoff/ir-wide``
+     - The drop at the widest bump pitch
+   * - ``signoff run ... -D feed=straps --only ir``
+     - ``build/signoff/ir-straps``
+     - The drop of the block's own grid, fed over its M9 straps
+   * - ``tests/scan/run.sh``
+     - ``build/checks/``
+     - Scan flush of the final database against the chain record
+   * - ``tests/xcheck/run.sh``, and again with ``--netlist``
+     - ``build/checks/``
+     - Four-state reset check on the RTL and on the final database
+   * - ``tests/metrics/run.sh --spef``, ``tests/power/run.sh --spef``
+     - ``build/checks/``
+     - Layout metrics and power ratios on the final database and SPEF
+
+The project's own scripts are described in the verification document,
+section Own checks. The whole target takes hours and is not run in CI.
 
 Checks in CI
 ------------
 
-``.ci/run`` installs the plain tools it calls where they are missing, then
-runs ``signoff`` on the lock, the design and the testbench, the flow through
-placement with the stops above, the early sign-off run on the placed
-database, and ``tests/check_floorplan.tcl``. The last one checks the flow
-settings (52% utilization, 4 : 3 outline, signal layers M2 to M7), the
-starting utilization, the macro rows, orientations and pin side, equal
-channels of at least 10 um under their soft blockages, the 1 um keep-out
-around every macro, the side, layer and bit order of every pin, the 16 scan
-chains and their clocks, the supply layers, and the lane band density.
+``.ci/run`` installs the plain tools it calls where they are missing, and
+stops at once when Yosys, OpenROAD, ``signoff`` or the ASAP7 platform is
+missing. It then runs, in this order:
+
+- ``make signoff-bench``, the ``signoff`` checks of the lock, the design,
+  the testbench, coverage and mutants,
+- ``make place``, the flow through placement with the stops above,
+- ``make signoff-early``, the early sign-off run on the placed database,
+- ``make check-floorplan``, which runs ``tests/check_floorplan.tcl``.
+
+The floorplan check holds the flow settings (52% utilization, 4 : 3 outline,
+signal layers M2 to M7), the starting utilization, the macro rows,
+orientations and pin side, equal channels of at least 10 um under their soft
+blockages, the 1 um keep-out around every macro, the side, layer and bit
+order of every pin, the 16 scan chains and their clocks, the supply layers,
+and the lane band density.
 
 Each of these stops was made to fail once on a damaged copy in a scratch
 folder, with these lines:
@@ -473,8 +759,9 @@ Known limits
   at a macro's keep-out (PDN-0195), and reports M5 straps at the east edge
   of the original macros that end too close to the M4 strip ends for a via
   (PDN-0110). Both grids still pass ``check_power_grid``.
-- The clock tree builder balances the gated branches against the ungated
-  flops poorly. The flops behind a root gate and a leaf gate end up about
-  300 ps later than the ungated ones, and the macros sit on the same branches
-  as their read registers' gates, so hold repair needs thousands of buffers.
-  Clock tree, routing and hold are not run in CI.
+- Hold repair at the clock stage still needs thousands of buffers (5,721 in
+  run c7), and their cause has not been traced.
+- The ECO round does not check antennas again on the nets that it
+  reroutes. Sign-off's antenna check covers them.
+- Clock tree, routing, the ECO round and sign-off on the layout are not run
+  in CI.

@@ -25,9 +25,9 @@ set spef_dir build/signoff/${design}/parasitics
 if {[info exists ::env(RPE_ECO_SPEF_DIR)]} {
   set spef_dir $::env(RPE_ECO_SPEF_DIR)
 }
-if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
+if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
   dict for {corner tag} $corners {
-    read_spef -corner $corner $spef_dir/$corner.spef
+    read_spef -corner $corner $spef_dir/$tag.spef
   }
   progress eco "parasitics read from $spef_dir"
 } else {

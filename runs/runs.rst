@@ -139,3 +139,13 @@ estimated wire parasitics.
      - 0
      - 10,275
      - :doc:`s1_first_signoff`
+   * - c7
+     - 8dddc4f
+     - clock tree
+     - -1.4
+     - -1.8
+     - +8.7
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`c7_far_clock_sinks`
