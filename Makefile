@@ -41,7 +41,7 @@ update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-SYNTH_INPUTS := flow/setup.tcl flow/synth.tcl design.json $(RTL)
+SYNTH_INPUTS := flow/setup.tcl flow/synth.tcl $(RTL)
 $(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@$(call update_stamp,$(SYNTH_INPUTS))
 $(SYNTH_V): $(BUILD)/synth/inputs.sha256

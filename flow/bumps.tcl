@@ -1,7 +1,12 @@
 # Capelin-RPE bump sources for the static drop analysis
 
 source flow/setup.tcl
-set pitch $bump_pitch_um
+
+# Bumps: the nominal pitch, and the pad whose footprint feeds the straps
+set bump_layer M9
+set pitch 50
+set bump_pad_um 16
+set bump_point_step_um 2
 if {[info exists ::env(RPE_BUMP_PITCH)]} {
   set pitch $::env(RPE_BUMP_PITCH)
 }

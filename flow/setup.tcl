@@ -99,12 +99,6 @@ set macro_strap_m5 {width 0.120 spacing 0.072 pitch 1.056 offset 0.264}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
-# Bumps for the static drop analysis: the nominal pitch, and the pad whose footprint feeds the straps
-set bump_layer M9
-set bump_pitch_um 50
-set bump_pad_um 16
-set bump_point_step_um 2
-
 # Placement
 set place_vts {LVT}
 set place_corners {slow SS}
