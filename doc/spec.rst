@@ -14,6 +14,10 @@ document gives the function, the structure and the budgets.
 The function below is the contract for the C model (``model/``) and the RTL.
 Both must agree bit for bit.
 
+The RTL is frozen at commit 7f42375. After it, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and its commit
+names that reason.
+
 Function
 --------
 
@@ -492,4 +496,6 @@ supply on M4 strips, which are strapped on M5. For the static drop
 analysis each rail's bumps lie on a 50 um pitch over the block, taken as pad
 footprints on the M9 straps, with 5 mW for each window macro and 4 mW for
 each original macro at one access per cycle. The 3% limit covers the chip
-grid over the block and the block's own grid together.
+grid over the block and the block's own grid together. The integration
+notes state the bump rule that the chip must meet and share the 3% between
+the two.
