@@ -80,7 +80,15 @@ module rpe_xcheck_tb;
   integer compared;
   reg [7:0] engine_pulses = 8'd0;
   reg [7:0] buffer_pulses = 8'd0;
+`else
+  wire [1:0] root_clocks = {dut.buffer_gate.gated_clk, dut.engine_gate.gated_clk};
 `endif
+
+  localparam IDLE_CYCLES = 200;
+
+  reg idle_window = 1'b0;
+  integer engine_edges;
+  integer buffer_edges;
 
   // Report a signal that is unknown
   task check_known;
@@ -191,6 +199,38 @@ module rpe_xcheck_tb;
   endtask
 `endif
 
+  // Count root gate edges in the idle window
+  always @(posedge root_clocks[0])
+    if (idle_window)
+      engine_edges = engine_edges + 1;
+
+  always @(posedge root_clocks[1])
+    if (idle_window)
+      buffer_edges = buffer_edges + 1;
+
+  // Require both root gates to stay closed while no job, fill or ring access is pending
+  task check_idle_gates;
+    input [8*16-1:0] moment;
+    begin
+      engine_edges = 0;
+      buffer_edges = 0;
+      idle_window = 1'b1;
+      repeat (IDLE_CYCLES) @(negedge core_clk);
+
+      // Read the outputs well inside the low phase, because a gated clock falls a few steps after core_clk
+      #0.2;
+      idle_window = 1'b0;
+      if (engine_edges != 0 || buffer_edges != 0 || root_clocks !== 2'b00) begin
+        $display("XCHECK root gates not closed while idle %0s: %0d engine tree and %0d buffer tree clock edges in %0d core cycles, outputs %b",
+                 moment, engine_edges, buffer_edges, IDLE_CYCLES, root_clocks);
+        errors = errors + 1;
+      end
+      else begin
+        $display("XCHECK both root gates closed for %0d idle core cycles %0s", IDLE_CYCLES, moment);
+      end
+    end
+  endtask
+
   // Check the control outputs and the gated trees' control flops
   task check_state;
     begin
@@ -246,6 +286,12 @@ module rpe_xcheck_tb;
     reset_state;
 `endif
 
+    // Leave the block idle after reset, which delays the job
+    if ($test$plusargs("idle")) begin
+      repeat (8) @(negedge core_clk);
+      check_idle_gates("after reset");
+    end
+
     // Wait for the core to load its configuration
     wait_cycles = 0;
     while (job_ready !== 1'b1 && wait_cycles < 2000) begin
@@ -298,6 +344,7 @@ module rpe_xcheck_tb;
 
     repeat (20) @(negedge core_clk);
     check_state;
+    check_idle_gates("after the job");
     if (errors == 0)
       $display("XCHECK PASS");
     else

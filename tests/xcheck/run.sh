@@ -28,10 +28,22 @@ simulate() {
 
 # RTL: compile with the macro and clock-gate models
 if [ "${1:-}" != "--netlist" ]; then
-  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "design.json not read"
-  echo "xcheck: compiling the RTL"
+
+  # Take the files from a changed copy of rtl/ if given one
+  source_dir=rtl
+  if [ "${1:-}" = "--rtl" ]; then
+    source_dir=${2:-}
+    [ -d "$source_dir" ] || fail "no RTL folder at '$source_dir'"
+    shift 2
+  fi
+  rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in json.load(open("design.json"))["files"]))' "$source_dir") \
+    || fail "design.json not read"
+  echo "xcheck: compiling the RTL in $source_dir"
   iverilog -g2005 -o $out/xcheck.vvp tests/xcheck/rpe_xcheck_tb.v $rtl tb/models/*.v || fail "compilation failed"
+
+  # Send a job at the earliest moment, then leave the block idle first
   simulate $out/xcheck.log $out/xcheck.vvp "$@"
+  simulate $out/xcheck_idle.log $out/xcheck.vvp +idle "$@"
   echo "xcheck: PASS"
   exit 0
 fi
@@ -60,5 +72,6 @@ timeout 900 iverilog -g2005 -DNETLIST -I $out -o $out/xcheck_netlist.vvp tests/x
 rm -f $out/reset_state.txt
 simulate $out/xcheck_unknown.log $out/xcheck_netlist.vvp +record=$out/reset_state.txt "$@"
 simulate $out/xcheck_scan.log $out/xcheck_netlist.vvp +scan_load +compare=$out/reset_state.txt "$@"
+simulate $out/xcheck_netlist_idle.log $out/xcheck_netlist.vvp +idle "$@"
 echo "xcheck: $(($(date +%s) - start)) s"
 echo "xcheck: PASS"
