@@ -15,6 +15,11 @@ read_libraries $clock_vts $corners
 read_db $start
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# Repair the core inputs' hold as if they came 20 ps early. The port budgets count from the register
+# nearest the mean clock arrival, which sign-off picks at each corner alone and the flow across both,
+# so on run s1 sign-off read input hold up to 13 ps worse than the flow. The functional SDC takes the
+# margin into the same set_input_delay calls as the setup budgets, so those keep their reference.
+set ::rpe_input_hold_early 20
 read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -72,7 +77,7 @@ if {[info exists ::env(RPE_ECO_EDITS)]} {
 } else {
   repair_design -slew_margin $slew_margin_percent
   repair_timing -setup -setup_margin $setup_margin_ps
-  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
 

@@ -112,9 +112,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set setup_margin_ps 0
 set hold_margin_ps 10
-# The ECO round repairs hold to a wider margin, because sign-off's extraction read hold 5 ps
-# worse than the flow's own on the first routed layout (run s1)
-set eco_hold_margin_ps 20
 # Electrical repair after routing keeps 5% below the slew limit, because sign-off's extraction
 # read 12 pins 1% over the limit that the flow's repair had met (run s1)
 set slew_margin_percent 5

@@ -45,21 +45,27 @@ set_load 10.0 [concat $ring_outputs $scan_outputs]
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set ring_arrival [at_mean_arrival ring_clk]
+# The core inputs' hold budget is 0 ps. The flow's ECO round sets ::rpe_input_hold_early to repair
+# their hold as if they came that much earlier; sign-off leaves it unset.
+set core_input_min 0
+if {[info exists ::rpe_input_hold_early]} {
+  set core_input_min [expr {-$::rpe_input_hold_early}]
+}
 
 # West edge: window fill bus and window request
-set_input_delay {*}$core_arrival -min 0 $west_inputs
+set_input_delay {*}$core_arrival -min $core_input_min $west_inputs
 set_input_delay {*}$core_arrival -max 364 $west_inputs
 set_output_delay {*}$core_arrival -min 0 $west_outputs
 set_output_delay {*}$core_arrival -max 364 $west_outputs
 
 # North edge: job port
-set_input_delay {*}$core_arrival -min 0 $north_inputs
+set_input_delay {*}$core_arrival -min $core_input_min $north_inputs
 set_input_delay {*}$core_arrival -max 409 $north_inputs
 set_output_delay {*}$core_arrival -min 0 $north_outputs
 set_output_delay {*}$core_arrival -max 409 $north_outputs
 
 # East edge: result port
-set_input_delay {*}$core_arrival -min 0 $east_inputs
+set_input_delay {*}$core_arrival -min $core_input_min $east_inputs
 set_input_delay {*}$core_arrival -max 455 $east_inputs
 set_output_delay {*}$core_arrival -min 0 $east_outputs
 set_output_delay {*}$core_arrival -max 455 $east_outputs
