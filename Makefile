@@ -145,16 +145,20 @@ bumps: $(PDN_DB)
 	RPE_BUMP_DB=$(PDN_DB) RPE_BUMP_PITCH=55 $(OPENROAD) -no_init -exit flow/bumps.tcl | grep "^bumps:"
 
 # Full sign-off, recorded in runs/signoff.csv, the static drop at the widest bump pitch and over the
-# straps alone (the block's own share), and the project's own checks on the final layout
+# straps alone (the block's own share), and the project's own checks on the final layout. Every step
+# runs, so that one failure does not hide the others' figures, and the target fails if any did.
 signoff: $(FINAL_GDS) $(VIEWS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff/full
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=bumps55 --only ir --out build/signoff/ir-wide
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=straps --only ir --out build/signoff/ir-straps
-	tests/scan/run.sh $(FINAL_DB) $(BUILD)/place/scan_chains.txt
-	tests/xcheck/run.sh
-	tests/xcheck/run.sh --netlist $(FINAL_DB)
-	tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB)
-	tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB)
+	@failed=""; \
+	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff/full; \
+	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=bumps55 --only ir --out build/signoff/ir-wide; \
+	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=straps --only ir --out build/signoff/ir-straps; \
+	run tests/scan/run.sh $(FINAL_DB) $(BUILD)/place/scan_chains.txt; \
+	run tests/xcheck/run.sh; \
+	run tests/xcheck/run.sh --netlist $(FINAL_DB); \
+	run tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
+	run tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
+	if [ -n "$$failed" ]; then echo -e "signoff: failed:$$failed"; exit 1; fi
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PLACE_DB)

@@ -149,3 +149,33 @@ estimated wire parasitics.
      - not routed
      - not recorded
      - :doc:`c7_far_clock_sinks`
+   * - r3
+     - 9314f31
+     - detailed route
+     - +1.1 (global route)
+     - not recorded
+     - -6.5 (global route)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`e1_eco_hold_margin`
+   * - e1
+     - 9314f31, ECO hold margin 20 ps on every endpoint
+     - ECO round, stopped before detailed routing
+     - stopped
+     - stopped
+     - stopped
+     - not routed
+     - not routed
+     - +2.9% from 8,782 hold buffers
+     - :doc:`e1_eco_hold_margin`
+   * - e2
+     - 9314f31, 20 ps on core inputs by a second ``set_input_delay``
+     - ECO round, ended with the session in detailed routing
+     - +11.7 (start)
+     - not recorded
+     - -25.4 (start)
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`e1_eco_hold_margin`
