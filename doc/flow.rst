@@ -578,18 +578,28 @@ Repair margins
      - Setup repair at the clock, route and ECO stages
    * - ``hold_margin_ps``
      - 10 ps
-     - Hold repair at the clock stage, in both modes, and at the route stage
-   * - ``eco_hold_margin_ps``
+     - Hold repair at the clock stage, in both modes, at the route stage and
+       in the ECO round
+   * - ``::rpe_input_hold_early``
      - 20 ps
-     - Hold repair in the ECO round
+     - Hold repair of the core data inputs in the ECO round, set by
+       ``flow/eco.tcl`` before it reads ``sdc/rpe_func.sdc``
    * - ``slew_margin_percent``
      - 5%
      - Electrical repair at the route stage and in the ECO round
 
-The ECO round repairs hold to 20 ps, because on the first routed layout
-(run s1) sign-off's extraction read hold 5 ps worse than the flow's own.
-Repair after routing keeps 5% below the slew limit, because on the same
-layout sign-off's extraction read 12 pins 1% over the limit that the flow's
+The ECO round repairs the core data inputs' hold as if they came 20 ps
+early. Their budgets count from the register nearest the mean clock
+arrival, which sign-off picks at each corner in a session of its own and
+the flow once for both corners, so on the first routed layout (run s1)
+sign-off read input hold up to 13 ps worse than the flow. The functional
+SDC takes the margin in the same ``set_input_delay`` calls that give the
+setup budgets, so that both keep one reference register; sign-off leaves
+the variable unset and reads 0 ps. A 20 ps margin on every endpoint took
+8,782 hold buffers (round e1 in ``runs/``).
+
+Repair after routing keeps 5% below the slew limit, because on the first
+routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
 repair had met.
 
 Routing
@@ -625,17 +635,21 @@ capacitance limit, the round copies the start database to ``rpe_eco.odb``
 unchanged and ends. Fanout is not counted, because its check crashes the
 timer on this database.
 
-Otherwise the round removes the fill and starts an incremental global route.
-It repairs slew and capacitance with the slew margin, then setup, then hold
-to 20 ps, or instead sources the Tcl file named by ``RPE_ECO_EDITS``, in
-which you write the round's edits as plain commands. The cells are legalized
-next. The existing cells are left movable as well, because with all of them
-held the legalizer found no site for the hold buffers beside the ports
-(DPL-0036). The wires of every signal and clock net on a cell that was
-added, resized or moved are destroyed, and these nets are routed again by
-incremental global routing and detailed routing. The round then fills the
-gaps, connects the supplies and writes the database. It ends by extracting
-fresh parasitics and printing the setup and hold slack and the count of slew
+Otherwise the round removes the fill, repairs slew and capacitance with the
+slew margin, then setup, then hold, or instead sources the Tcl file named
+by ``RPE_ECO_EDITS``, in which you write the round's edits as plain
+commands. The cells are legalized next. The existing cells are left movable
+as well, because with all of them held the legalizer found no site for the
+hold buffers beside the ports (DPL-0036). The round counts the nets on
+cells that were added, resized or moved, destroys the wires of every signal
+and clock net, and routes the whole block again as the route stage does:
+global routing with the same resource reduction, fill, detailed routing,
+and the antenna check with jumper repair. Routing only the touched nets by
+incremental global routing was tried first: with 4,476 touched nets the
+global router was still in its maze stage after two hours on one thread
+(round e3 in ``runs/``), where the whole block takes 20 s of global and
+about an hour of detailed routing. The round writes the database, extracts
+fresh parasitics and prints the setup and hold slack and the count of slew
 and capacitance violations left.
 
 The stamp of ``make eco`` covers neither variable, so for a round of your
@@ -761,7 +775,5 @@ Known limits
   (PDN-0110). Both grids still pass ``check_power_grid``.
 - Hold repair at the clock stage still needs thousands of buffers (5,721 in
   run c7), and their cause has not been traced.
-- The ECO round does not check antennas again on the nets that it
-  reroutes. Sign-off's antenna check covers them.
 - Clock tree, routing, the ECO round and sign-off on the layout are not run
   in CI.

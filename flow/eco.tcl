@@ -71,7 +71,6 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold, or apply the edits that RPE_ECO_EDITS names
 progress eco "edits"
 remove_fillers
-global_route -start_incremental
 if {[info exists ::env(RPE_ECO_EDITS)]} {
   source $::env(RPE_ECO_EDITS)
 } else {
@@ -81,7 +80,7 @@ if {[info exists ::env(RPE_ECO_EDITS)]} {
 }
 detailed_placement
 
-# Remove the wires of every net whose pins were added, resized or moved
+# Count the nets whose pins were added, resized or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -95,21 +94,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+progress eco "[llength $touched] nets touched"
+
+# Reroute the whole block as the routing stage does. Incremental global routing of the touched nets
+# alone stayed in the maze router for over 40 minutes on one thread (run e3), where a full global
+# route takes 15 s and detailed routing about an hour on 8 threads.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-progress eco "[llength $touched] nets to reroute"
-global_route -end_incremental
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
+progress eco "global routing"
 
-# Reroute, fill and connect supplies
-progress eco "detailed routing"
-detailed_route -output_drc $out_dir/drc.rpt -verbose 0
+# Fill every gap before detailed routing, so that the router sees the fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Route in detail, then check antennas and repair them if the rules flag any
+progress eco "detailed routing"
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+set violations 0
+if {[file exists $out_dir/drc.rpt]} {
+  set stream [open $out_dir/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+progress eco "detailed routing left $violations violations"
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antennas > 0} {
+  progress eco "repairing $antennas antenna violations"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 0
+  set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+}
+progress eco "$antennas nets break the antenna rules"
 
 # Write the database before extraction, which drops the router's patches
 write_db $out_dir/${design}_eco.odb

@@ -179,3 +179,43 @@ estimated wire parasitics.
      - not recorded
      - not recorded
      - :doc:`e1_eco_hold_margin`
+   * - r4
+     - 542b94a
+     - detailed route
+     - +1.1 (global route)
+     - 0 (global route)
+     - -6.5 (global route)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`s2_signoff`
+   * - e3
+     - 542b94a
+     - ECO round, stopped in incremental global routing
+     - -3.3 (start)
+     - not recorded
+     - -16.9 (start, inputs 20 ps early)
+     - stopped
+     - not routed
+     - not recorded
+     - :doc:`s2_signoff`
+   * - e4
+     - first ECO round of the next commit (whole block rerouted)
+     - ECO round, detailed route, extracted
+     - -11.0
+     - -32.0
+     - +1.9
+     - 0
+     - 0
+     - 10,326
+     - :doc:`s2_signoff`
+   * - s2
+     - same layout as e4
+     - whole sign-off
+     - -7.4 (func); +4,090 (shift)
+     - -14.1 (func, SS)
+     - -0.9 (func, FF); -6.6 (shift, SS)
+     - 0
+     - 0
+     - 10,326
+     - :doc:`s2_signoff`
