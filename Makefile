@@ -25,11 +25,12 @@ PLACE_DB := $(BUILD)/place/$(DESIGN)_place.odb
 CLOCK_DB := $(BUILD)/clock/$(DESIGN)_clock.odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN)_route.odb
 ECO_DB := $(BUILD)/eco/$(DESIGN)_eco.odb
+ECO2_DB := $(BUILD)/eco2/$(DESIGN)_eco2.odb
 FINAL_DB := $(BUILD)/final/$(DESIGN)_final.odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN)_final.gds
 VIEWS := $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib
 
-.PHONY: all synth floorplan pdn place clock cts route eco final gds picture place-picture views bumps signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan pdn place clock cts route eco eco2 final gds picture place-picture views bumps signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
 all: place
 
 # Case files from the C model
@@ -107,8 +108,18 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	@grep "^eco:" $(BUILD)/eco/eco.log
 eco: $(ECO_DB)
 
+# Second ECO round: the edits that mend what sign-off found after the first, with only the touched
+# nets rerouted
+ECO2_INPUTS := flow/setup.tcl flow/helpers.tcl flow/eco2.tcl flow/eco2_edits.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
+$(BUILD)/eco2/inputs.sha256: $(ECO2_INPUTS) FORCE
+	@$(call update_stamp,$(ECO2_INPUTS))
+$(ECO2_DB): $(BUILD)/eco2/inputs.sha256
+	$(OPENROAD) -no_init -exit flow/eco2.tcl > $(BUILD)/eco2/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2/eco2.log; exit 1; }
+	@grep "^eco2:" $(BUILD)/eco2/eco2.log
+eco2: $(ECO2_DB)
+
 # Final database, DEF, netlist, SPEF and SDC
-FINAL_INPUTS := flow/setup.tcl flow/helpers.tcl flow/finish.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
+FINAL_INPUTS := flow/setup.tcl flow/helpers.tcl flow/finish.tcl sdc/$(DESIGN)_func.sdc $(ECO2_DB)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	@$(call update_stamp,$(FINAL_INPUTS))
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
