@@ -47,8 +47,13 @@ Stages
    * - ``eco``
      - ``flow/eco.tcl``
      - ``rpe_eco.odb``
-     - One ECO round on the routed database, or the database passed on
-       unchanged when it is clean
+     - First ECO round on the routed database: repair, then the whole block
+       routed again; or the database passed on unchanged when it is clean
+   * - ``eco2``
+     - ``flow/eco2.tcl``, ``flow/eco2_edits.tcl``
+     - ``rpe_eco2.odb``
+     - Second ECO round: named edits that mend sign-off's misses on the
+       first round's layout, with only the touched nets routed again
    * - ``final``
      - ``flow/finish.tcl``
      - ``rpe_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``
@@ -656,6 +661,35 @@ The stamp of ``make eco`` covers neither variable, so for a round of your
 own you run the script itself, for example::
 
    RPE_ECO_EDITS=EDITS.tcl openroad -no_init -exit flow/eco.tcl
+
+Second ECO round
+----------------
+
+``flow/eco2.tcl`` reads the first round's database and sources
+``flow/eco2_edits.tcl``, a list of named edits, each with the sign-off miss
+that it mends. ``eco_swap CELL MASTER`` gives a cell another master with
+the same pins, and ``eco_delay CELL PIN COUNT`` puts COUNT ``BUFx2`` cells
+right ahead of an input pin. Unlike the first round, it does not run the
+resizer's repair: on the first round's database that stopped with a
+segmentation fault in the global router whenever it resized a cell or
+weighed removing a buffer, with no global route in the session, and on a net
+whose route it could not rebuild (RSZ-0074) with one (run e5 in ``runs/``).
+
+The cells are legalized, and the wires of the nets on every cell that was
+added, resized or moved are destroyed. Global routing then gives those nets
+guides, and detailed routing routes them and keeps every other wire. The
+round fills the gaps, checks antennas, writes the database and prints the
+slack and electrical violations on fresh parasitics, as the first round
+does.
+
+The edits of the current ``flow/eco2_edits.tcl`` mend the misses of
+sign-off run s2: its four setup misses at SS all start at
+``scheduler.status[3]_reg``, an ``SDFHx1`` that drives 16 fF, which becomes
+an ``SDFHx3``; two buffers go ahead of the D pin of
+``intake.staging[130]_reg`` (hold at FF) and of the SI pins of the first
+flops of three chains (hold in shift mode). The list belongs to one layout:
+after any change upstream of the second round, sign-off must be run again
+and the list written anew from its reports.
 
 Hand-off files
 --------------

@@ -84,13 +84,18 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - Run
    * - Bumps at 50 um
      - 1.30%
-     - 1.38%
-     - s1
+     - 1.41%
+     - s2
    * - Bumps at 55 um
      - 2.04%
-     - 1.55%
-     - s1
+     - 1.57%
+     - s2
    * - M9 straps (block alone)
-     - 0.92%
-     - 0.79%
-     - s1
+     - 0.94%
+     - 0.67%
+     - s2
+On the layout of run s2 the block's own share, fed over the straps, is at
+most 0.94%, within its 1.5%. The chip grid's share, the difference between
+the bump runs and the strap run, is at most 0.74% at the nominal pitch
+(VSS) and 1.10% at the widest (VDD), within its 1.5%. The whole path stays
+at most 2.04%, against the 3% limit.

@@ -17,11 +17,13 @@ def main():
     view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
     view.max_hier()
 
-    # Hide the outlines, labels, pins and the chip grid on M8 and M9, which cover the rest
+    # Show the routing metals M2 to M7 alone. The cells' device, implant and boundary layers cover
+    # the whole core, and the chip grid on M8 and M9 covers the rest.
+    shown = (20, 30, 40, 50, 60, 70)
     layers = view.begin_layers()
     while not layers.at_end():
         props = layers.current().dup()
-        if props.source_layer in (80, 85, 90, 100, 235) or props.source_datatype != 0:
+        if props.source_layer not in shown or props.source_datatype != 0:
             props.visible = False
             view.set_layer_properties(layers, props)
         layers.next()

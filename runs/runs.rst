@@ -219,3 +219,13 @@ estimated wire parasitics.
      - 0
      - 10,326
      - :doc:`s2_signoff`
+   * - e5
+     - 2c015c5 and the next commit
+     - second ECO round, scripted edits
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`e5_second_eco`
