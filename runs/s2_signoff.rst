@@ -26,7 +26,7 @@ buffers, and legalization moved cells on 4,476 nets.
   in 20 s, detailed routing with 0 violations after 4,161 s in all, 0
   antenna nets. Its own extraction read setup WNS -11.0 ps and hold WNS
   +1.9 ps (-13.2 ps with the core inputs taken 20 ps early), with no slew
-  or capacitance violation. Commit ``flow/eco.tcl`` at this state is the
+  or capacitance violation. ``flow/eco.tcl`` at commit b077457 is the
   script of round e4.
 
 The whole reroute moved wires that the repair had timed, so setup came out
@@ -101,3 +101,35 @@ characters)::
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed, 357 s
    SIGNOFF FAIL rpe (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own scripts on the same layout
+------------------------------
+
+The project's scripts ran on the final database of round e4 (``make
+signoff``'s steps, run one by one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``tests/scan/run.sh``
+     - PASS: 12,151 scan flops in 16 chains, 784 or 785 stages on
+       ``core_clk`` and 389 on ``ring_clk``, each shifted with no wrong bit;
+       the 4 flops without scan are reset synchronizer stages
+   * - ``tests/xcheck/run.sh``, on the RTL and with ``--netlist``
+     - PASS: no control output unknown after reset, from all X and after a
+       scan shift on the netlist; both root clock gates closed for 200 idle
+       cycles
+   * - ``tests/metrics/run.sh``
+     - PASS: utilization 56.16%, SLVT 0%, 98.03% of flops behind a clock
+       gate; insertion delay of ``core_clk`` 210.4 to 436.6 ps at SS and
+       136.5 to 273.6 ps at FF, skew 226.2 and 137.1 ps; ``ring_clk`` 127.1
+       to 313.8 ps at SS (skew 186.7 ps)
+   * - ``tests/power/run.sh``
+     - FAIL: idle 14.95% of full load (limit 14%), partial load 36.35%
+       (limit 48%); full load 35.76 mW of standard cells at TT
+
+The skew figures of ``tests/metrics`` span every register and macro clock
+pin, the gated branches included, and no limit applies to them; sign-off
+judges the port registers' skew, above.
