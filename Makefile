@@ -109,7 +109,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 eco: $(ECO_DB)
 
 # Second ECO round: the edits that mend what sign-off found after the first, with only the touched
-# nets rerouted
+# nets rerouted. Its detailed routing did not converge (run e5), so the final stage does not read it yet.
 ECO2_INPUTS := flow/setup.tcl flow/helpers.tcl flow/eco2.tcl flow/eco2_edits.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
 $(BUILD)/eco2/inputs.sha256: $(ECO2_INPUTS) FORCE
 	@$(call update_stamp,$(ECO2_INPUTS))
@@ -119,7 +119,7 @@ $(ECO2_DB): $(BUILD)/eco2/inputs.sha256
 eco2: $(ECO2_DB)
 
 # Final database, DEF, netlist, SPEF and SDC
-FINAL_INPUTS := flow/setup.tcl flow/helpers.tcl flow/finish.tcl sdc/$(DESIGN)_func.sdc $(ECO2_DB)
+FINAL_INPUTS := flow/setup.tcl flow/helpers.tcl flow/finish.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
 $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	@$(call update_stamp,$(FINAL_INPUTS))
 $(FINAL_DB): $(BUILD)/final/inputs.sha256

@@ -53,7 +53,8 @@ Stages
      - ``flow/eco2.tcl``, ``flow/eco2_edits.tcl``
      - ``rpe_eco2.odb``
      - Second ECO round: named edits that mend sign-off's misses on the
-       first round's layout, with only the touched nets routed again
+       first round's layout, with only the touched nets routed again. Not
+       yet read by ``final``, because its detailed routing did not converge
    * - ``final``
      - ``flow/finish.tcl``
      - ``rpe_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``
@@ -690,6 +691,13 @@ an ``SDFHx3``; two buffers go ahead of the D pin of
 flops of three chains (hold in shift mode). The list belongs to one layout:
 after any change upstream of the second round, sign-off must be run again
 and the list written anew from its reports.
+
+The round's detailed routing has not converged. On the database of run e4
+its first pass ended with 613 violations, 98 of them M1 and 430 M2 metal
+spacing, and its second pass still had 563 at 60% when it was stopped after
+35 minutes (run e5); the cause has not been traced. The ``final`` stage
+therefore still reads the first round's database, and ``make eco2`` runs
+the round alone.
 
 Hand-off files
 --------------

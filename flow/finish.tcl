@@ -6,9 +6,9 @@ set out_dir $build_dir/final
 file mkdir $out_dir
 set_thread_count $threads
 
-# Read the routed database, after its ECO rounds, with both corners
+# Read the routed database, after its ECO round, with both corners
 read_libraries $clock_vts $corners
-read_db $build_dir/eco2/${design}_eco2.odb
+read_db $build_dir/eco/${design}_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc

@@ -54,4 +54,19 @@ reports (``flow/eco2_edits.tcl``):
   ``scan_in[11]``, ``scan_in[12]`` and ``scan_in[13]`` (shift-mode hold, at
   most -6.6 ps).
 
-Legalization left 17 nets touched; global routing took 5 s.
+Legalization left 17 nets touched; global routing took 5 s. Detailed routing did
+not converge:
+
+- its first pass (pass 0) ended after 20 minutes with 613 violations: 430
+  M2 and 98 M1 metal spacing, 35 shorts, 24 end-of-line keep-outs and a
+  few others, where only 17 nets had been unrouted;
+- its second pass had 563 violations at 60% after another 12 minutes, and
+  the round was stopped there, at the time that a sign-off run and the
+  records of this session still needed.
+
+The cause of the violations away from the 17 nets has not been traced. The
+round takes the fill out and puts it back around the new cells, and the
+first round placed its fill before routing; whether the new fill pattern
+differs from the routed one was not checked. ``flow/finish.tcl`` therefore
+still reads the first round's database, so that ``make signoff`` rebuilds
+the layout that run s2 signed off, and the misses of run s2 stay open.

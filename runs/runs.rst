@@ -220,12 +220,12 @@ estimated wire parasitics.
      - 10,326
      - :doc:`s2_signoff`
    * - e5
-     - 2c015c5 and the next commit
-     - second ECO round, scripted edits
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - 2c015c5
+     - second ECO round, stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 563 (second pass, at 60%)
      - not recorded
      - :doc:`e5_second_eco`
