@@ -695,7 +695,10 @@ and the list written anew from its reports.
 The round's detailed routing has not converged. On the database of run e4
 its first pass ended with 613 violations, 98 of them M1 and 430 M2 metal
 spacing, and its second pass still had 563 at 60% when it was stopped after
-35 minutes (run e5); the cause has not been traced. The ``final`` stage
+35 minutes (run e5). The same script with no edit showed as many
+violations in its first pass, so they come from running the router again
+on the reloaded routed database, not from the edits; their cause has not
+been traced. The ``final`` stage
 therefore still reads the first round's database, and ``make eco2`` runs
 the round alone.
 

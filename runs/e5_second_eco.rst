@@ -64,9 +64,12 @@ not converge:
   the round was stopped there, at the time that a sign-off run and the
   records of this session still needed.
 
-The cause of the violations away from the 17 nets has not been traced. The
-round takes the fill out and puts it back around the new cells, and the
-first round placed its fill before routing; whether the new fill pattern
-differs from the routed one was not checked. ``flow/finish.tcl`` therefore
-still reads the first round's database, so that ``make signoff`` rebuilds
-the layout that run s2 signed off, and the misses of run s2 stay open.
+A control run then applied no edit at all: the same script on the same
+database, with 0 nets touched, global routing, fill and detailed routing.
+Its first pass showed 231 violations at 30%, as the run with the edits did
+(257 at 30%). The violations therefore come from running the detailed
+router again on the reloaded routed database, not from the edits, while
+sign-off's DRC passes the same layout's GDS (run s2). Why the router
+finds them was not traced. ``flow/finish.tcl`` therefore still reads the
+first round's database, so that ``make signoff`` rebuilds the layout that
+run s2 signed off, and the misses of run s2 stay open.

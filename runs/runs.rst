@@ -229,3 +229,13 @@ estimated wire parasitics.
      - 563 (second pass, at 60%)
      - not recorded
      - :doc:`e5_second_eco`
+   * - s2b
+     - same layout as e4, pending list of 8e0a1a1
+     - sign-off slack, clocks, electrical, record
+     - -7.4 (func)
+     - -14.1 (func, SS)
+     - -0.9 (func, FF); -6.6 (shift, SS)
+     - not run
+     - not run
+     - 10,326
+     - :doc:`s2_signoff`

@@ -133,3 +133,16 @@ signoff``'s steps, run one by one):
 The skew figures of ``tests/metrics`` span every register and macro clock
 pin, the gated branches included, and no limit applies to them; sign-off
 judges the port registers' skew, above.
+
+Run s2b
+-------
+
+After the pending list was rewritten, ``signoff run signoff/rpe.toml --only
+slack,clocks,electrical,record`` on the same layout read::
+
+   PASS  electrical   13 of 13 items passed, 188 s
+   OPEN  slack        31 of 36 items passed, 189 s
+   OPEN  clocks       15 of 16 items passed, 654 s
+   PASS  record       4 of 4 items passed, 0 s
+
+so every item that fails is on the pending list, with its figure.
