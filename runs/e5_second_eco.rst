@@ -67,7 +67,7 @@ not converge:
 A control run then applied no edit at all: the same script on the same
 database, with 0 nets touched, global routing, fill and detailed routing.
 Its first pass showed 231 violations at 30%, as the run with the edits did
-(257 at 30%). The violations therefore come from running the detailed
+(257 at 30%), and ended with 528, against 613 with the edits. The violations therefore come from running the detailed
 router again on the reloaded routed database, not from the edits, while
 sign-off's DRC passes the same layout's GDS (run s2). Why the router
 finds them was not traced. ``flow/finish.tcl`` therefore still reads the
