@@ -38,16 +38,12 @@ foreach inst [$block getInsts] {
 }
 set flops [block_flops $block]
 
-# Size the core: (cells with scan + macros) / utilization, height : width = 4 : 3, on the row and track grid
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set grid_x [expr {8 * $site_width}]
-set grid_y [expr {2 * $row_height}]
-set core_width [expr {ceil(sqrt($core_area / $height_per_width) / $grid_x) * $grid_x}]
-set core_height [expr {ceil($core_width * $height_per_width / $grid_y) * $grid_y}]
+# Place the fixed core on the die and report the utilization that the netlist gives it
 set core_x1 $die_margin
 set core_y1 $die_margin
 set core_x2 [expr {$core_x1 + $core_width}]
 set core_y2 [expr {$core_y1 + $core_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_x2 + $die_margin}] [expr {$core_y2 + $die_margin}]] \
   -core_area [list $core_x1 $core_y1 $core_x2 $core_y2] \

@@ -53,6 +53,8 @@ set corners {slow SS fast FF}
 
 # Cells that no tool may pick on its own
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
+# Once the scan flops are in, repair may size them among the kit's scan flop drives
+set layout_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DH* DL*}
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
@@ -68,10 +70,13 @@ set abc_driver BUFx4_ASAP7_75t_L
 set abc_load_ff 5.0
 set clock_gate_min_flops 2
 
-# Floorplan
+# Floorplan. The outline was fixed at RTL freeze from the scan netlist at 52% utilization and a
+# 4:3 aspect; synthesis or ECO changes must not move it.
 set utilization 0.52
 set height_per_width [expr {4.0 / 3.0}]
 set die_margin 1.08
+set core_width 171.504
+set core_height 228.960
 set macro_halo 1.0
 set channel_density 50
 set pin_pitch 0.192
@@ -110,7 +115,7 @@ set clock_vts {LVT}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
-set setup_margin_ps 0
+set setup_margin_ps 15
 set hold_margin_ps 10
 # Electrical repair after routing keeps 5% below the slew limit, because sign-off's extraction
 # read 12 pins 1% over the limit that the flow's repair had met (run s1)

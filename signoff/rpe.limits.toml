@@ -100,3 +100,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_job_cycles"
 max = 780
+
+# Outline fixed at RTL freeze: 173.664 x 231.12 um die (171.504 x 228.96 um core), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 40130
+max = 40145

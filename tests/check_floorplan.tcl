@@ -55,6 +55,14 @@ set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$di
 result outline [expr {abs($ratio - 4.0 / 3.0) < 0.01 && [tcl::mathfunc::max {*}$margins] <= 5000}] \
   "core [microns [$core dx]] x [microns [$core dy]] um, height per width [format %.3f $ratio], die margins [lmap margin $margins {microns $margin}] um"
 
+# Frozen outline: the die and core of RTL freeze, in dbu
+set frozen_die {0 0 173664 231120}
+set frozen_core {1080 1080 172584 230040}
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result frozen_outline [expr {$placed_die eq $frozen_die && $placed_core eq $frozen_core}] \
+  "die [lmap value $placed_die {microns $value}] um, core [lmap value $placed_core {microns $value}] um, frozen die [lmap value $frozen_die {microns $value}] um"
+
 # Macros: rows, order, orientation and pin side
 set m4_pitch [[$tech findLayer M4] getPitch]
 set macros {}
