@@ -13,7 +13,7 @@ read_db $build_dir/pdn/${design}_pdn.odb
 set block [ord::get_db_block]
 read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Return the cell area share of the lane region, the band between the macro rows

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints sdc/${design}_shift.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Free scan_en, because the timer passes no edge through a clock gate whose test enable is held
