@@ -12,7 +12,7 @@ read_db $build_dir/place/${design}_place.odb
 set block [ord::get_db_block]
 read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Estimate clock wires on M5, whose resistance is well below the platform's clock wire figure
@@ -241,6 +241,14 @@ foreach net [$block getNets] {
     continue
   }
   incr leaf_nets
+
+  # Hang the new buffers beside the branch buffer, on its input net, so that the far sinks keep the
+  # depth of their neighbours. In series they came out a whole stage late, 37 ps at SS on the port
+  # register intake.staging[152] (run s2). Below a clock gate they stay in series, to stay gated.
+  set upstream $net
+  if {![is_clock_gate $driver]} {
+    set upstream [[$driver findITerm A] getNet]
+  }
   foreach group [far_groups $far $leaf_reach] {
     set x 0
     set y 0
@@ -257,7 +265,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $driven
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $driven
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
@@ -591,6 +599,140 @@ for {set round 0} {$round < $clock_pad_limit} {incr round} {
 progress clock "macros: $macro_pads pad buffers towards [format %.1f $macro_target] ps"
 global_connect
 
+# Return the core_clk registers on port paths: those whose D input an input port reaches, or that
+# reach an output port, through logic alone
+proc port_registers {block} {
+  set found [dict create]
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(fill|req|job|res)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      set key "$forward [$net getId]"
+      if {[dict exists $seen $key]} {
+        continue
+      }
+      dict set seen $key 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [regexp {^ICG} $master]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Return the port registers grouped by clock net, each as {net registers mean}, and the mean of all
+proc port_groups {block registers} {
+  set groups [dict create]
+  set total 0.0
+  set count 0
+  foreach name $registers {
+    set arrival [late_arrival "$name/CLK"]
+    if {$arrival eq {}} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend groups $net [list $name $arrival]
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set result {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend result [list $net [lmap member $members {lindex $member 0}] [expr {$sum / [llength $members]}]]
+  }
+  return [list $result [expr {$total / $count}] $count]
+}
+
+# Balance the port registers as one group to their own mean, which sign-off holds within 5% of the
+# period at every corner. The flow aims at a tighter band, because routing and extraction moved
+# single registers by up to 20 ps against the flow's estimate. A late group moves one buffer stage
+# up its branch, never across a clock gate, and an early group gets pad buffers.
+set port_regs [port_registers $block]
+set port_band_ps 22
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [port_groups $block $port_regs] groups port_mean port_count
+  set raised 0
+  set padded 0
+  foreach group $groups {
+    lassign $group net names mean
+    set loads [lmap name $names {[$block findInst $name] findITerm CLK}]
+    if {$mean > $port_mean + $port_band_ps} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set upstream [[$driver findITerm A] getNet]
+      foreach load $loads {
+        $load disconnect
+        $load connect $upstream
+      }
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr raised
+    } elseif {$mean < $port_mean - $port_band_ps} {
+      set buffers [expr {min($clock_pad_limit, max(1, int(round(($port_mean - $mean) / $pad_step))))}]
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [[$load getInst] getOrigin] lx ly
+        incr x $lx
+        incr y $ly
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      for {set i 0} {$i < $buffers} {incr i} {
+        set loads [list [pad_once $block $loads $x $y]]
+      }
+      incr padded $buffers
+    }
+  }
+  estimate_parasitics -placement
+  progress clock "port registers, round $round: $port_count at mean [format %.1f $port_mean] ps, $raised groups moved up, $padded pad buffers"
+  if {!$raised && !$padded} {
+    break
+  }
+}
+lassign [port_groups $block $port_regs] groups port_mean port_count
+set port_spread 0.0
+set port_worst ""
+foreach name $port_regs {
+  set arrival [late_arrival "$name/CLK"]
+  if {$arrival ne {} && abs($arrival - $port_mean) > $port_spread} {
+    set port_spread [expr {abs($arrival - $port_mean)}]
+    set port_worst $name
+  }
+}
+progress clock "port registers: $port_count at mean [format %.1f $port_mean] ps, farthest [format %.1f $port_spread] ps ($port_worst)"
+
 # Report the latency of every register group and macro before timing repair
 proc report_groups {file groups target} {
   set stream [open $file w]
@@ -660,6 +802,9 @@ puts $figures "group_latency_max_ps [format %.1f [lindex $means end]]"
 puts $figures "wns_ps [format %.1f $worst]"
 puts $figures "tns_ps [format %.1f $total]"
 puts $figures "hold_wns_ps [format %.1f $hold]"
+puts $figures "port_registers $port_count"
+puts $figures "port_mean_ps [format %.1f $port_mean]"
+puts $figures "port_spread_ps [format %.1f $port_spread]"
 puts $figures "pad_buffers $pads"
 puts $figures "hold_buffers $buffers"
 puts $figures "instances [llength [$block getInsts]]"
