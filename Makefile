@@ -25,12 +25,16 @@ PLACE_DB := $(BUILD)/place/$(DESIGN)_place.odb
 CLOCK_DB := $(BUILD)/clock/$(DESIGN)_clock.odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN)_route.odb
 ECO_DB := $(BUILD)/eco/$(DESIGN)_eco.odb
-ECO2_DB := $(BUILD)/eco2/$(DESIGN)_eco2.odb
 FINAL_DB := $(BUILD)/final/$(DESIGN)_final.odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN)_final.gds
-VIEWS := $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib
+# Hand-off views and the final stage folder they are written from. VIEW_FROM and VIEW_DIR can name a
+# stand-in's folders, which no rule of the flow remakes.
+VIEW_FROM ?= $(BUILD)/final
+VIEW_DIR ?= $(BUILD)/views
+VIEW_DB := $(VIEW_FROM)/$(DESIGN)_final.odb
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef _SS.lib _FF.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: all synth floorplan pdn place clock cts route eco eco2 final gds picture place-picture views bumps signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan pdn place clock cts route eco final gds picture place-picture views check-views bumps signoff check-floorplan signoff-bench signoff-early signoff-ci ci clean FORCE
 all: place
 
 # Case files from the C model
@@ -99,24 +103,21 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	@grep "^route:" $(BUILD)/route/route.log
 route: $(ROUTE_DB)
 
-# ECO round on the routed database: repairs what routing left, else passes the database on
-ECO_INPUTS := flow/setup.tcl flow/helpers.tcl flow/eco.tcl sdc/$(DESIGN)_func.sdc $(ROUTE_DB)
+# ECO round on the routed database: routed parasitics in a session of their own, repair of each
+# mode in its own, then only the touched nets routed again
+ECO_INPUTS := flow/setup.tcl flow/helpers.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc $(ROUTE_DB)
 $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
 	@$(call update_stamp,$(ECO_INPUTS))
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
-	$(OPENROAD) -no_init -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	@grep "^eco:" $(BUILD)/eco/eco.log
+	$(OPENROAD) -no_init -exit flow/eco_extract.tcl > $(BUILD)/eco/eco_extract.log 2>&1 || { tail -20 $(BUILD)/eco/eco_extract.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco/eco_extract.log
+	RPE_ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco_repair.tcl > $(BUILD)/eco/eco_func.log 2>&1 || { tail -20 $(BUILD)/eco/eco_func.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco/eco_func.log
+	RPE_ECO_MODE=shift $(OPENROAD) -no_init -exit flow/eco_repair.tcl > $(BUILD)/eco/eco_shift.log 2>&1 || { tail -20 $(BUILD)/eco/eco_shift.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco/eco_shift.log
+	$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(BUILD)/eco/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco/eco_route.log; exit 1; }
+	@grep "^eco:" $(BUILD)/eco/eco_route.log
 eco: $(ECO_DB)
-
-# Second ECO round: the edits that mend what sign-off found after the first, with only the touched
-# nets rerouted. Its detailed routing did not converge (run e5), so the final stage does not read it yet.
-ECO2_INPUTS := flow/setup.tcl flow/helpers.tcl flow/eco2.tcl flow/eco2_edits.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
-$(BUILD)/eco2/inputs.sha256: $(ECO2_INPUTS) FORCE
-	@$(call update_stamp,$(ECO2_INPUTS))
-$(ECO2_DB): $(BUILD)/eco2/inputs.sha256
-	$(OPENROAD) -no_init -exit flow/eco2.tcl > $(BUILD)/eco2/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2/eco2.log; exit 1; }
-	@grep "^eco2:" $(BUILD)/eco2/eco2.log
-eco2: $(ECO2_DB)
 
 # Final database, DEF, netlist, SPEF and SDC
 FINAL_INPUTS := flow/setup.tcl flow/helpers.tcl flow/finish.tcl sdc/$(DESIGN)_func.sdc $(ECO_DB)
@@ -139,15 +140,37 @@ doc/rpe_layout.png: flow/picture.py $(FINAL_GDS)
 picture: doc/rpe_layout.png
 
 # Abstract and timing views, one corner a session
-$(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN).lef &: flow/views.tcl sdc/$(DESIGN)_func.sdc $(FINAL_DB)
-	mkdir -p $(BUILD)/views
-	RPE_VIEW_CORNER=slow $(OPENROAD) -no_init -exit flow/views.tcl > $(BUILD)/views/views_SS.log 2>&1 || { tail -20 $(BUILD)/views/views_SS.log; exit 1; }
-	@grep "^views:" $(BUILD)/views/views_SS.log
-$(BUILD)/views/$(DESIGN)_FF.lib: flow/views.tcl sdc/$(DESIGN)_func.sdc $(FINAL_DB)
-	mkdir -p $(BUILD)/views
-	RPE_VIEW_CORNER=fast $(OPENROAD) -no_init -exit flow/views.tcl > $(BUILD)/views/views_FF.log 2>&1 || { tail -20 $(BUILD)/views/views_FF.log; exit 1; }
-	@grep "^views:" $(BUILD)/views/views_FF.log
-views: $(VIEWS) $(FINAL_GDS)
+VIEW_INPUTS := flow/setup.tcl flow/helpers.tcl flow/views.tcl sdc/$(DESIGN)_func.sdc $(VIEW_DB)
+VIEW_RUN := RPE_VIEW_FROM=$(VIEW_FROM) RPE_VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -exit
+$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef &: $(VIEW_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	RPE_VIEW_CORNER=slow $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_SS.log 2>&1 || { tail -20 $(VIEW_DIR)/views_SS.log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/views_SS.log
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	RPE_VIEW_CORNER=fast $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1 || { tail -20 $(VIEW_DIR)/views_FF.log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/views_FF.log
+
+# Constraints of each mode, resolved on the final layout
+$(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc: flow/setup.tcl flow/helpers.tcl flow/view_constraints.tcl sdc/$(DESIGN)_%.sdc $(VIEW_DB)
+	mkdir -p $(VIEW_DIR)
+	RPE_VIEW_MODE=$* $(VIEW_RUN) flow/view_constraints.tcl > $(VIEW_DIR)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_DIR)/$*_sdc.log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/$*_sdc.log
+
+# Layout, netlist and parasitics as the final stage wrote them
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_FROM)/$(DESIGN)_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+$(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).%: $(VIEW_DB)
+	mkdir -p $(VIEW_DIR)
+	cp $(VIEW_FROM)/$(DESIGN)_final.$* $@
+views: $(VIEWS)
+	@echo "views: $(words $(VIEWS)) views in $(VIEW_DIR)"
+
+# Read the views back: the abstract against the floorplan, each timing model against the flat block
+VIEW_CHECK_OUT ?= build/checks/views
+check-views: $(VIEWS)
+	tests/views/run.sh --out $(VIEW_CHECK_OUT) $(VIEW_DIR)
 
 # Bump sources of the static drop analysis, at the nominal and the widest allowed pitch; the
 # generated files are committed
@@ -169,6 +192,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	run tests/xcheck/run.sh --netlist $(FINAL_DB); \
 	run tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
 	run tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
+	run tests/views/run.sh --out build/checks/views $(VIEW_DIR); \
 	if [ -n "$$failed" ]; then echo -e "signoff: failed:$$failed"; exit 1; fi
 
 # Floorplan and scan targets on the placed database

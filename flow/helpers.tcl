@@ -140,3 +140,16 @@ proc check_supplies {block} {
   }
   puts "supplies: every supply pin is connected and both grids are whole"
 }
+
+# Return a net's pins, each with its cell's master and place, in a fixed order
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}

@@ -76,3 +76,16 @@ reason = "the interface defines request bit 39 and result bits 95:90 as zero"
 what = "unread_input"
 names = ["fill_data[371]", "fill_data[372]", "fill_data[373]", "fill_data[374]", "fill_data[375]", "fill_data[376]", "fill_data[377]", "fill_data[378]", "fill_data[379]", "fill_data[380]", "fill_data[381]", "fill_data[382]", "fill_data[383]"]
 reason = "the interface defines fill tag bits 383:371 as zero, so the block does not read them"
+
+# Hand-off views committed under views/, against the ones that make views builds from the final database
+[[rebuilt]]
+committed = "views/rpe.lef"
+built = "$build/views/rpe.lef"
+
+[[rebuilt]]
+committed = "views/rpe_SS.lib"
+built = "$build/views/rpe_SS.lib"
+
+[[rebuilt]]
+committed = "views/rpe_FF.lib"
+built = "$build/views/rpe_FF.lib"

@@ -1,0 +1,120 @@
+# Capelin-RPE ECO repair
+
+# RPE_ECO_MODE names the mode (func or shift). Each mode is timed in a session of its own, with the
+# routed parasitics, and its edits are legalized with every other cell held in place.
+source flow/setup.tcl
+source flow/helpers.tcl
+set out_dir $build_dir/eco
+file mkdir $out_dir
+set_thread_count $threads
+set mode $::env(RPE_ECO_MODE)
+set start [dict get {func route/rpe_route.odb shift eco/rpe_eco_func.odb} $mode]
+
+# Read the database with both corners and the mode's constraints
+read_libraries $clock_vts $corners
+read_db $build_dir/$start
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  # Repair the core inputs' hold as if they came 20 ps early. Sign-off picks the reference register
+  # at each corner alone and the flow across both, and on run s1 it read input hold up to 13 ps
+  # worse than the flow.
+  set ::rpe_input_hold_early 20
+}
+read_constraints sdc/${design}_${mode}.sdc
+if {$mode eq "shift"} {
+  # Free scan_en, as the clock stage does, so that the scan paths are timed through every gate
+  unset_case_analysis [get_ports scan_en]
+}
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read the routed parasitics. Nets that an earlier session added have none and count as pin loads.
+dict for {corner tag} $corners {
+  read_spef -corner $corner $out_dir/${design}_start.spef
+}
+
+# Return setup and hold slack and the slew and capacitance violations
+proc leftovers {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+lassign [leftovers] worst hold electrical
+progress eco "$mode start: setup WNS [format %.1f $worst] ps, hold WNS [format %.1f $hold] ps, $electrical slew and capacitance violations"
+
+# Record every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+
+# Record the pins of every routed net, so that the routing session finds the nets to route again
+if {$mode eq "func"} {
+  set stream [open $out_dir/routed_pins.txt w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      puts $stream [list [$net getName] [net_pins $net]]
+    }
+  }
+  close $stream
+}
+
+# Repair. Buffer removal is left out, because on a routed database the resizer's estimate for it
+# stopped in the global router with a segmentation fault (run e5).
+remove_fillers
+if {$mode eq "func"} {
+  repair_design -slew_margin $slew_margin_percent
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+# Mend the hold endpoints that repair leaves (RSZ-0064) with delay buffers right ahead of the pin
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    set slack [sta::time_sta_ui [get_property $path_end slack]]
+    set count [expr {int(ceil((-$slack + $hold_margin_ps) / $shift_hold_step_ps))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $shift_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+      incr mended
+    }
+  }
+}
+progress eco "$mode: $mended delay buffers ahead of leftover hold pins"
+
+# Legalize the new and resized cells with every other cell locked. Where that finds no site, as
+# beside the ports on run e1 (DPL-0036), legalize again with every cell free.
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+if {[catch {detailed_placement} message]} {
+  progress eco "$mode: legalizing with the other cells locked failed ($message), so every cell is free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+lassign [leftovers] worst hold electrical
+progress eco "$mode end: $changed cells added or changed, setup WNS [format %.1f $worst] ps, hold WNS [format %.1f $hold] ps, $electrical slew and capacitance violations"
+write_db $out_dir/${design}_eco_${mode}.odb

@@ -1,0 +1,96 @@
+# Capelin-RPE ECO routing
+
+# Routes again only the nets whose pins the repair sessions added, resized, moved or reconnected,
+# and keeps the wires of every other net.
+source flow/setup.tcl
+source flow/helpers.tcl
+set out_dir $build_dir/eco
+file mkdir $out_dir
+set_thread_count $threads
+
+# Read the repaired database
+read_libraries $clock_vts $corners
+read_db $out_dir/${design}_eco_shift.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints sdc/${design}_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Find the nets whose pins differ from the routed database's
+set routed [dict create]
+set stream [open $out_dir/routed_pins.txt]
+while {[gets $stream line] >= 0} {
+  dict set routed [lindex $line 0] [lindex $line 1]
+}
+close $stream
+set touched {}
+set touched_names [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+    lappend touched $net
+    dict set touched_names $name 1
+  }
+}
+progress eco "[llength $touched] nets touched of [dict size $routed] routed"
+
+# Give the touched nets new guides and drop every other net's, because the detailed router routes
+# every net that has guides from scratch, wires or not (run e5's no-edit control)
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
+foreach net [$block getNets] {
+  if {![dict exists $touched_names [$net getName]]} {
+    $net clearGuides
+  }
+}
+progress eco "global routing of the touched nets"
+
+# Fill every gap before detailed routing, so that the router sees the fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Route in detail, then check antennas and repair them if the rules flag any
+progress eco "detailed routing"
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+set violations 0
+if {[file exists $out_dir/drc.rpt]} {
+  set stream [open $out_dir/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+progress eco "detailed routing left $violations violations"
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antennas > 0} {
+  progress eco "repairing $antennas antenna violations"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 0
+  set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+}
+progress eco "$antennas nets break the antenna rules"
+
+# Write the database before extraction, which drops the router's patches
+write_db $out_dir/${design}_eco.odb
+
+# Report the leftovers in functional mode on fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/${design}_end.spef
+dict for {corner tag} $corners {
+  read_spef -corner $corner $out_dir/${design}_end.spef
+}
+progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+set figures [open $out_dir/eco.rpt w]
+puts $figures "touched_nets [llength $touched]"
+puts $figures "drc_violations $violations"
+puts $figures "antenna_nets $antennas"
+close $figures
