@@ -192,6 +192,10 @@ has been loaded since the last core reset, and the intake can take a beat.
 The intake can always take beats 0 to 2; it takes beat 3 only while a queue
 entry is free.
 
+While ``job_valid`` is low, ``job_first`` and ``job_data`` can carry any
+value and can change in every cycle, because mode decision is not required
+to hold them. The block ignores them until ``job_valid`` is high again.
+
 Request port
 ------------
 
@@ -262,6 +266,10 @@ A row is written only when its tag matches a request that is outstanding,
 that is, accepted on the request port and not yet complete. Other rows are
 dropped, so rows that were in flight across a core reset never reach the
 buffers.
+
+While ``fill_valid`` is low, ``fill_data`` can carry any value and can
+change in every cycle, because the interpolator is not required to hold it.
+The block ignores it in those cycles.
 
 Result port
 -----------

@@ -82,6 +82,7 @@ module rpe_tb;
   int seed = 1;
   logic [31:0] random_state = 32'h1;
   bit failed = 1'b0;
+  bit still_buses = 1'b0;
   int cycle = 0;
   int cycle_limit = 120000;
   real edge_time = 0.0;
@@ -702,6 +703,19 @@ module rpe_tb;
       sender_gap = random_range(1, sender_gap_max);
   endfunction
 
+  // Drive the job bus while job_valid is low. The words are drawn even with +still_buses, so that
+  // the rest of the run keeps its random sequence.
+  function automatic void drive_job_idle();
+    logic first;
+    logic [127:0] data;
+    first = random_word() & 1;
+    data = {random_word(), random_word(), random_word(), random_word()};
+    if (!still_buses) begin
+      job_first = first;
+      job_data = data;
+    end
+  endfunction
+
   function automatic void drive_jobs();
     int slot;
     if (!sender_busy && send_head != send_tail && !sender_hold) begin
@@ -717,16 +731,14 @@ module rpe_tb;
     if (sender_gap > 0) begin
       sender_gap--;
       job_valid = 1'b0;
-      job_first = random_word() & 1;
-      job_data = {random_word(), random_word(), random_word(), random_word()};
+      drive_job_idle();
     end else if (sender_busy && sender_beat != sender_pause) begin
       job_valid = 1'b1;
       job_first = (sender_beat == 0 && send_kind[sender_entry] != KIND_ORPHAN);
       job_data = job_beat(send_job[sender_entry], sender_beat);
     end else begin
       job_valid = 1'b0;
-      job_first = random_word() & 1;
-      job_data = {random_word(), random_word(), random_word(), random_word()};
+      drive_job_idle();
     end
   endfunction
 
@@ -985,7 +997,9 @@ module rpe_tb;
     end else begin
       fill_valid = 1'b0;
       for (int i = 0; i < 12; i++)
-        fill_data[32 * i +: 32] = random_word();
+        data[32 * i +: 32] = random_word();
+      if (!still_buses)
+        fill_data = data;
     end
   endfunction
 
@@ -1877,11 +1891,14 @@ module rpe_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    still_buses = $test$plusargs("still_buses");
     random_state = 32'h6D2B79F5 ^ (32'(seed) * 32'h9E3779B1);
     if (random_state == 32'd0)
       random_state = 32'h1;
     #0.001;
     $display("rpe_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    if (still_buses)
+      $display("rpe_tb: job and fill buses keep their last value while their valid is low");
     if (test_name == "idle")
       load_case("workload");
     else if (test_name == "core_reset" || test_name == "ring_reset")

@@ -42,3 +42,8 @@ puts "power: unannotated_pins $unannotated"
 report_power -digits 6
 report_power -format json -digits 6 > $report_file
 puts "power: $corner report written"
+
+# Split the power by part of the design
+if {[info exists ::env(POWER_GROUPS)] && $::env(POWER_GROUPS) ne ""} {
+  source tests/power/groups.tcl
+}

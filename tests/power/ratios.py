@@ -2,13 +2,17 @@
 # Idle and partial-load power as shares of full load
 
 import json
+import os
 import re
 import sys
 
 LIMITS = {"idle": 14.0, "partial": 48.0}
 RUNS = ("workload", "idle", "partial")
+UNJUDGED_RUNS = ("idle_still",)
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 MIN_ANNOTATED = 0.90
+PART_LINE = re.compile(r"^(?:  |([a-z]) )(.+?)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+CELLS_LINE = re.compile(r"^standard cells\s+(-?[\d.]+)\s+(-?[\d.]+)$")
 
 
 def fail(message):
@@ -44,22 +48,82 @@ def read_run(folder, run):
     return {"cells": cells, "macros": macros, "annotated": share, "cycles": int(window.group(3))}
 
 
+def read_parts(folder, run, cells):
+    """Give the power in mW of each group and part of one run, keyed by group letter and name."""
+    parts = {}
+    members = []
+    total = None
+    try:
+        with open(f"{folder}/{run}_groups.rpt") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"{run}: {error}")
+    if not lines or not lines[0].startswith("part "):
+        fail(f"{run}: power by part without its header")
+    for line in lines[1:]:
+        match = PART_LINE.match(line)
+        if match and not match.group(1):
+            members.append((match.group(2), float(match.group(7))))
+            continue
+        if match:
+            group = match.group(1)
+            for name, value in members:
+                parts[(group, name)] = value
+            parts[(group, "")] = float(match.group(7))
+            members = []
+            continue
+        match = CELLS_LINE.match(line)
+        if not match:
+            fail(f"{run}: line not read in power by part: {line}")
+        total = float(match.group(2))
+    if members or total is None or abs(total - 1e3 * cells) > 1e-4 * total:
+        fail(f"{run}: power by part gives {total} mW of standard cells, the timer {1e3 * cells:.4f} mW")
+    titles = {key[0]: line[2:54].strip() for line in lines for key in parts if key[1] == "" and line.startswith(key[0] + " ")}
+    return parts, titles
+
+
+def compare_parts(folder, runs, full):
+    """Print every group and part of every run as a share of full load and write them to a file."""
+    shares = {}
+    for run in runs:
+        shares[run], titles = read_parts(folder, run, runs[run]["cells"])
+    keys = list(shares["workload"])
+    for run in runs:
+        if sorted(shares[run]) != sorted(keys):
+            fail(f"{run}: the parts differ from those at full load")
+    header = f"{'part, % of full-load standard-cell power':54s}" + "".join(f"{run:>11s}" for run in runs)
+    lines = [header]
+    for key in keys:
+        group, name = key
+        if group == "h":
+            continue
+        label = f"{group} {titles[group]}" if name == "" else f"  {name}"
+        lines.append(f"{label[:54]:54s}" + "".join(f"{100 * shares[run][key] / (1e3 * full):11.2f}" for run in runs))
+    with open(f"{folder}/parts.rpt", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"power: {line}")
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: ratios.py FOLDER")
     folder = sys.argv[1]
     runs = {run: read_run(folder, run) for run in RUNS}
+    for run in UNJUDGED_RUNS:
+        if os.path.exists(f"{folder}/{run}_power.json"):
+            runs[run] = read_run(folder, run)
     full = runs["workload"]["cells"]
     if full <= 0:
         fail("no standard-cell power at full load")
 
     failed = False
     lines = []
-    print("power: run       window_cycles  annotated  cells_mW  macros_mW  share_of_full")
-    for run in RUNS:
+    print("power: run        window_cycles  annotated  cells_mW  macros_mW  share_of_full")
+    for run in runs:
         entry = runs[run]
         share = 100.0 * entry["cells"] / full
-        print(f"power: {run:9s} {entry['cycles']:13d} {100 * entry['annotated']:9.1f}% {1e3 * entry['cells']:9.3f} "
+        print(f"power: {run:10s} {entry['cycles']:13d} {100 * entry['annotated']:9.1f}% {1e3 * entry['cells']:9.3f} "
               f"{1e3 * entry['macros']:10.3f} {share:13.1f}%")
         lines.append(f"{run}_cells_mw {1e3 * entry['cells']:.4f}")
         lines.append(f"{run}_window_cycles {entry['cycles']}")
@@ -72,8 +136,14 @@ def main():
             verdict = "met" if share <= LIMITS[run] else "MISSED"
             print(f"power: {run} {share:.2f}% of full load, limit at most {LIMITS[run]:.0f}%: {verdict}")
             failed = failed or share > LIMITS[run]
+        else:
+            lines.append(f"{run}_share_pct {share:.2f}")
     with open(f"{folder}/power.rpt", "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if all(os.path.exists(f"{folder}/{run}_groups.rpt") for run in runs):
+        compare_parts(folder, runs, full)
+    elif any(os.path.exists(f"{folder}/{run}_groups.rpt") for run in runs):
+        fail("power by part is missing for some runs")
     if failed:
         fail("limits missed")
 

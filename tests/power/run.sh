@@ -9,23 +9,28 @@ fail() {
   exit 1
 }
 
-usage="usage: tests/power/run.sh [--spef FILE] [NETLIST_OR_DATABASE]"
+usage="usage: tests/power/run.sh [--spef FILE] [--groups] [--out FOLDER] [NETLIST_OR_DATABASE]"
 design=build/rpe/final/rpe_final.odb
 spef=
+groups=
+out=build/checks/power
 while [ $# -gt 0 ]; do
   case $1 in
     --spef) spef=${2:-}; shift ;;
+    --groups) groups=1 ;;
+    --out) out=${2:-}; shift ;;
     -*) fail "$usage" ;;
     *) design=$1 ;;
   esac
   shift
 done
-out=build/checks/power
 runs="workload idle partial"
+[ -z "$groups" ] || runs="$runs idle_still"
+[ -n "$out" ] || fail "$usage"
 start=$(date +%s)
 
 mkdir -p $out || fail "cannot make $out"
-rm -f $out/*.vcd $out/*.json $out/power.rpt
+rm -f $out/*.vcd $out/*.json $out/*_groups.rpt $out/power.rpt $out/parts.rpt
 for tool in python3 verilator sta; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
@@ -53,22 +58,33 @@ timeout 3600 verilator --binary --timing --trace --trace-depth 3 --trace-undersc
   || fail "build failed, see $out/build.log"
 
 for run in $runs; do
+  # The idle_still run is the idle test with the job and fill buses held while their valid is low
+  bench_args="+test=${run%_still} +period_ns=$period"
+  [ "$run" = "${run%_still}" ] || bench_args="$bench_args +still_buses"
+
   # Run the bench to its own verdict
-  echo "power: test=$run on the netlist"
-  timeout 900 $out/obj/rpe_power +test=$run +period_ns=$period > $out/$run.log 2>&1
-  grep -q '^BENCH FAIL' $out/$run.log && fail "test=$run fails on the netlist: $(grep -m1 '^BENCH FAIL' $out/$run.log)"
-  grep -qx 'BENCH PASS' $out/$run.log || fail "test=$run gave no pass line, see $out/$run.log"
+  echo "power: $bench_args on the netlist"
+  timeout 900 $out/obj/rpe_power $bench_args > $out/$run.log 2>&1
+  grep -q '^BENCH FAIL' $out/$run.log && fail "$run fails on the netlist: $(grep -m1 '^BENCH FAIL' $out/$run.log)"
+  grep -qx 'BENCH PASS' $out/$run.log || fail "$run gave no pass line, see $out/$run.log"
 
   # Run it again and dump the window
-  echo "power: test=$run activity"
-  timeout 900 $out/obj/rpe_power +test=$run +period_ns=$period +capture=$out/$run.vcd > $out/${run}_capture.log 2>&1
+  echo "power: $run activity"
+  timeout 900 $out/obj/rpe_power $bench_args +capture=$out/$run.vcd > $out/${run}_capture.log 2>&1
   grep '^power: window' $out/${run}_capture.log
-  grep -q '^power: window closes' $out/${run}_capture.log || fail "test=$run window not closed, see $out/${run}_capture.log"
+  grep -q '^power: window closes' $out/${run}_capture.log || fail "$run window not closed, see $out/${run}_capture.log"
 
-  # Annotate and report at the typical corner
-  POWER_NETLIST=$netlist POWER_ACTIVITY=$out/$run.vcd POWER_REPORT=$out/${run}_power.json POWER_SPEF=$spef \
+  # Annotate and report at the typical corner, by part of the design with --groups
+  groups_file=
+  [ -z "$groups" ] || groups_file=$out/${run}_groups.rpt
+  POWER_NETLIST=$netlist POWER_ACTIVITY=$out/$run.vcd POWER_REPORT=$out/${run}_power.json POWER_SPEF=$spef POWER_GROUPS=$groups_file \
     timeout 1800 sta -no_init -no_splash -threads 4 -exit tests/power/power.tcl > $out/${run}_power.log 2>&1
-  grep -q '^power: TT report written$' $out/${run}_power.log || fail "test=$run power not reported, see $out/${run}_power.log"
+  grep -q '^power: TT report written$' $out/${run}_power.log || fail "$run power not reported, see $out/${run}_power.log"
+  if [ -n "$groups" ]; then
+    grep -q '^power: groups written$' $out/${run}_power.log || fail "$run power by part not reported, see $out/${run}_power.log"
+    echo "power: $run by part of the design"
+    sed 's/^/power:   /' $groups_file
+  fi
   rm -f $out/$run.vcd
 done
 
