@@ -45,16 +45,11 @@ Stages
      - Global route, repair with a 5% slew margin, incremental global route,
        fill, detailed route, antenna check and jumper repair
    * - ``eco``
-     - ``flow/eco.tcl``
+     - ``flow/eco_extract.tcl``, ``flow/eco_repair.tcl``,
+       ``flow/eco_route.tcl``
      - ``rpe_eco.odb``
-     - First ECO round on the routed database: repair, then the whole block
-       routed again; or the database passed on unchanged when it is clean
-   * - ``eco2``
-     - ``flow/eco2.tcl``, ``flow/eco2_edits.tcl``
-     - ``rpe_eco2.odb``
-     - Second ECO round: named edits that mend sign-off's misses on the
-       first round's layout, with only the touched nets routed again. Not
-       yet read by ``final``, because its detailed routing did not converge
+     - Routed parasitics, repair of each mode with them, then only the
+       touched nets routed again
    * - ``final``
      - ``flow/finish.tcl``
      - ``rpe_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``
@@ -168,8 +163,13 @@ Floorplan
 ---------
 
 The floorplan stage first swaps every flop for its scan flop (see Scan
-below), so that the core is sized with scan included. The core is then
-derived from the cell and macro areas:
+below). The die and core are fixed figures in ``flow/setup.tcl``
+(``core_width``, ``core_height``, ``die_margin``), frozen with the RTL, so
+that no synthesis or ECO change can move the outline. The stage only
+reports the utilization that the netlist gives the fixed core, and ``make
+check-floorplan`` fails when the placed die or core differs from them by
+one database unit. The figures were derived at RTL freeze from the cell
+and macro areas:
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,9 @@ derived from the cell and macro areas:
      - core and 1.08 um (four rows) on every side
      - 173.664 x 231.120 um
 
-The rounding of width and height leaves the starting utilization at 51.9%.
+The rounding of width and height left the starting utilization at 51.9%
+at RTL freeze. The die, 40,137.2 um2, is the specification's outline goal
+(``die_area_um2``).
 
 List 0 and ``O_0`` form the north row and list 1 and ``O_1`` the south row.
 Each row starts with a channel at the west edge, followed by ``W_0``, a
@@ -580,8 +582,9 @@ Repair margins
      - Value
      - Used by
    * - ``setup_margin_ps``
-     - 0 ps
-     - Setup repair at the clock, route and ECO stages
+     - 15 ps
+     - Setup repair at the clock and route stages; the ECO round repairs to
+       0 ps on the routed parasitics
    * - ``hold_margin_ps``
      - 10 ps
      - Hold repair at the clock stage, in both modes, at the route stage and
@@ -589,7 +592,7 @@ Repair margins
    * - ``::rpe_input_hold_early``
      - 20 ps
      - Hold repair of the core data inputs in the ECO round, set by
-       ``flow/eco.tcl`` before it reads ``sdc/rpe_func.sdc``
+       ``flow/eco_repair.tcl`` before it reads ``sdc/rpe_func.sdc``
    * - ``slew_margin_percent``
      - 5%
      - Electrical repair at the route stage and in the ECO round
@@ -630,77 +633,63 @@ the stage's figures (``route.rpt``).
 ECO round
 ---------
 
-``flow/eco.tcl`` runs one ECO round on a routed database, the route stage's
-result unless you name another by ``RPE_ECO_START``. It reads a sign-off
-run's parasitics when the folder named by ``RPE_ECO_SPEF_DIR``
-(``build/signoff/rpe/parasitics`` unless you set it) holds ``SS.spef`` and
-``FF.spef``, as a sign-off run writes them, and otherwise extracts its own
-with the platform's rules.
-When setup and hold slack are not negative and no pin breaks its slew or
-capacitance limit, the round copies the start database to ``rpe_eco.odb``
-unchanged and ends. Fanout is not counted, because its check crashes the
-timer on this database.
+The ECO round finishes the routed database in four sessions, so that each
+one reads only what it needs:
 
-Otherwise the round removes the fill, repairs slew and capacitance with the
-slew margin, then setup, then hold, or instead sources the Tcl file named
-by ``RPE_ECO_EDITS``, in which you write the round's edits as plain
-commands. The cells are legalized next. The existing cells are left movable
-as well, because with all of them held the legalizer found no site for the
-hold buffers beside the ports (DPL-0036). The round counts the nets on
-cells that were added, resized or moved, destroys the wires of every signal
-and clock net, and routes the whole block again as the route stage does:
-global routing with the same resource reduction, fill, detailed routing,
-and the antenna check with jumper repair. Routing only the touched nets by
-incremental global routing was tried first: with 4,476 touched nets the
-global router was still in its maze stage after two hours on one thread
-(round e3 in ``runs/``), where the whole block takes 20 s of global and
-about an hour of detailed routing. The round writes the database, extracts
-fresh parasitics and prints the setup and hold slack and the count of slew
-and capacitance violations left.
+.. list-table::
+   :header-rows: 1
 
-The stamp of ``make eco`` covers neither variable, so for a round of your
-own you run the script itself, for example::
+   * - Script
+     - Reads
+     - Writes
+   * - ``flow/eco_extract.tcl``
+     - ``rpe_route.odb``
+     - ``rpe_start.spef``
+   * - ``flow/eco_repair.tcl`` with ``RPE_ECO_MODE=func``
+     - ``rpe_route.odb``, ``rpe_start.spef``, ``sdc/rpe_func.sdc``
+     - ``rpe_eco_func.odb``, ``routed_pins.txt``
+   * - ``flow/eco_repair.tcl`` with ``RPE_ECO_MODE=shift``
+     - ``rpe_eco_func.odb``, ``rpe_start.spef``, ``sdc/rpe_shift.sdc``
+     - ``rpe_eco_shift.odb``
+   * - ``flow/eco_route.tcl``
+     - ``rpe_eco_shift.odb``, ``routed_pins.txt``
+     - ``rpe_eco.odb``, ``rpe_end.spef``, ``eco.rpt``
 
-   RPE_ECO_EDITS=EDITS.tcl openroad -no_init -exit flow/eco.tcl
+Extraction runs in a session of its own, because it drops the router's
+patches from the database in memory, and a database written after it would
+lose them. Each repair session loads both corners and one mode, and reads
+the routed parasitics at both corners. A cell that the functional session
+added has no parasitics in the shift session and counts as pin loads only.
 
-Second ECO round
-----------------
+The functional session repairs slew and capacitance with the slew margin,
+then setup to a 0 ps margin, then hold with the 10 ps hold margin. The
+shift session repairs hold alone, with ``scan_en`` free, as the clock stage
+does. Buffer removal is left out of setup repair, because on a routed
+database the resizer's estimate for it stopped in the global router with a
+segmentation fault (run e5). Hold endpoints that the resizer leaves
+(RSZ-0064) get ``BUFx2`` cells right ahead of the pin. Each session then
+legalizes with every cell that it did not add, resize or move held
+``LOCKED``, so that only its own cells move, and falls back to legalizing
+with every cell free when no site is found.
 
-``flow/eco2.tcl`` reads the first round's database and sources
-``flow/eco2_edits.tcl``, a list of named edits, each with the sign-off miss
-that it mends. ``eco_swap CELL MASTER`` gives a cell another master with
-the same pins, and ``eco_delay CELL PIN COUNT`` puts COUNT ``BUFx2`` cells
-right ahead of an input pin. Unlike the first round, it does not run the
-resizer's repair: on the first round's database that stopped with a
-segmentation fault in the global router whenever it resized a cell or
-weighed removing a buffer, with no global route in the session, and on a net
-whose route it could not rebuild (RSZ-0074) with one (run e5 in ``runs/``).
-
-The cells are legalized, and the wires of the nets on every cell that was
-added, resized or moved are destroyed. Global routing then gives those nets
-guides, and detailed routing routes them and keeps every other wire. The
-round fills the gaps, checks antennas, writes the database and prints the
-slack and electrical violations on fresh parasitics, as the first round
-does.
-
-The edits of the current ``flow/eco2_edits.tcl`` mend the misses of
-sign-off run s2: its four setup misses at SS all start at
-``scheduler.status[3]_reg``, an ``SDFHx1`` that drives 16 fF, which becomes
-an ``SDFHx3``; two buffers go ahead of the D pin of
-``intake.staging[130]_reg`` (hold at FF) and of the SI pins of the first
-flops of three chains (hold in shift mode). The list belongs to one layout:
-after any change upstream of the second round, sign-off must be run again
-and the list written anew from its reports.
-
-The round's detailed routing has not converged. On the database of run e4
-its first pass ended with 613 violations, 98 of them M1 and 430 M2 metal
-spacing, and its second pass still had 563 at 60% when it was stopped after
-35 minutes (run e5). The same script with no edit showed as many
-violations in its first pass, so they come from running the router again
-on the reloaded routed database, not from the edits; their cause has not
-been traced. The ``final`` stage
-therefore still reads the first round's database, and ``make eco2`` runs
-the round alone.
+The routing session first checks the wires as they were read back with
+the detailed router's own rules (``drt::check_drc``), and then compares
+each net's pins, with their cells' masters and places, with the snapshot
+that the functional session wrote before it changed anything. The wires of
+every net whose pins differ, and of every net that the check flags, are
+destroyed. The check is needed because the routed database, read again,
+holds violations that the route stage's router did not report at its end:
+688 on run r5, 463 of them end-of-line keep-outs on M2 to M5 at short jogs
+between stacked vias, and 130 metal spacing. Without the check, the ECO's
+detailed routing started from 500 to 600 such violations on nets that had
+no guides and did not mend them in its first passes (run e5). Why the database read
+back differs from the router's own result was not traced further.
+Global routing then runs on the whole block, which takes about 20 s, and
+the guides of every net that was not touched are dropped again, because the
+detailed router routes every net that has guides from scratch, wires or
+not. Fill goes in, the touched nets are routed in detail, and the antennas
+are checked as in the route stage. The session writes the database before
+extraction and reports the slack on fresh parasitics.
 
 Hand-off files
 --------------

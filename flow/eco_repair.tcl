@@ -30,9 +30,16 @@ source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Read the routed parasitics. Nets that an earlier session added have none and count as pin loads.
+# Read the routed parasitics, then the constraints again, because the port budgets' reference
+# register is picked from the clock arrivals that the timer has when they are read. Read before the
+# parasitics, they picked one 30 ps off the mean. Nets that an earlier session added have no
+# parasitics and count as pin loads.
 dict for {corner tag} $corners {
   read_spef -corner $corner $out_dir/${design}_start.spef
+}
+read_constraints sdc/${design}_${mode}.sdc
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Return setup and hold slack and the slew and capacitance violations

@@ -17,7 +17,40 @@ read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Find the nets whose pins differ from the routed database's
+# Check the wires as read back with the router's own rules. The routed database read again holds
+# violations that the route stage's router did not report at its end (688 on run r5, 463 of them
+# end-of-line keep-outs at short jogs between stacked vias), and a net without guides can't be mended,
+# so the flagged nets are routed again with the touched ones.
+progress eco "checking the routed wires"
+drt::check_drc -output_file $out_dir/drc_start.rpt
+set flagged [dict create]
+set stream [open $out_dir/drc_start.rpt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set flagged $name 1
+      }
+    }
+  }
+}
+close $stream
+set flagged_nets [dict create]
+dict for {name value} $flagged {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: the router's check names net $name, which the database does not hold"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set flagged_nets [$net getName] 1
+  }
+}
+progress eco "the router's check flags [dict size $flagged_nets] signal and clock nets"
+
+# Find the nets whose pins differ from the routed database's, and add the flagged ones
 set routed [dict create]
 set stream [open $out_dir/routed_pins.txt]
 while {[gets $stream line] >= 0} {
@@ -31,7 +64,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net] || [dict exists $flagged_nets $name]} {
     lappend touched $net
     dict set touched_names $name 1
   }
@@ -91,6 +124,7 @@ dict for {corner tag} $corners {
 progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
 set figures [open $out_dir/eco.rpt w]
 puts $figures "touched_nets [llength $touched]"
+puts $figures "flagged_nets [dict size $flagged_nets]"
 puts $figures "drc_violations $violations"
 puts $figures "antenna_nets $antennas"
 close $figures
