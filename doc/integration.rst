@@ -2,48 +2,516 @@ Capelin-RPE integration notes
 =============================
 
 Capelin-RPE is hardened as one flat block, ``rpe``, with no level below it.
-These notes state what the chip must provide to the block and what the
-block hands to the chip. The ports, their timing budgets and the clocks are
-in the specification (sections Clocks and resets, and Port budgets).
+You integrate it from its hand-off views and these notes. The ports and
+their fields are in the interface document, and the clocks and port budgets
+in the specification (sections Clocks and resets, and Port budgets). Every
+figure below names the run or the source that produced it.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database.
+``make views`` writes every view into ``build/rpe/views/`` from the final
+database, its DEF and its SPEF (``build/rpe/final/``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/rpe``
+     - File
+     - Content
    * - Layout
-     - ``final/rpe_final.gds``
+     - ``rpe.gds``
+     - The final DEF streamed with the platform's layer map and merged with
+       the kit's cell layouts
    * - Abstract
-     - ``views/rpe.lef``
-   * - Timing at SS and at FF
-     - ``views/rpe_SS.lib``, ``views/rpe_FF.lib``
+     - ``rpe.lef``
+     - Class ``BLOCK``, 173.664 x 231.12 um, signal pins on the edges,
+       VDD and VSS pins on the M9 straps, obstructions over the whole die
+       on M1 to M9
+   * - Timing at SS
+     - ``rpe_SS.lib``
+     - Functional mode at the slow corner (0.63 V, 100 C)
+   * - Timing at FF
+     - ``rpe_FF.lib``
+     - Functional mode at the fast corner
    * - Netlist
-     - ``final/rpe_final.v``
+     - ``rpe.v``
+     - The final netlist with the scan chains stitched, without fill and
+       tap cells
    * - Parasitics
-     - ``final/rpe_final.spef``
+     - ``rpe.spef``
+     - One extraction with the platform's rules, read at both corners,
+       because the kit has one rule set
    * - Constraints
-     - ``final/rpe_final.sdc``
+     - ``rpe_func.sdc``, ``rpe_shift.sdc``
+     - Each mode's constraints read on the final layout and written with
+       every port budget resolved to a number and a reference pin
 
-Each Liberty view is written in an OpenROAD session that loads its corner
-alone, so the fast view never carries slow-corner delays. The constraints
-behind the views leave out ``set_driving_cell``, so the clock port's driver
-is not counted into every arc. The views carry the clock insertion delay of
-the final layout, and the chip's tree is balanced to them.
+The abstract and both Liberty views are committed as ``views/rpe.lef``,
+``views/rpe_SS.lib`` and ``views/rpe_FF.lib``. Sign-off compares each of
+them with the file that ``make views`` builds, so a committed view that no
+longer matches the layout fails sign-off. The GDS, netlist, SPEF and SDC
+are not committed, and you rebuild them with ``make views``.
+
+The kit ships no layout of its ``fakeram_256x128`` and ``fakeram7_64x256``
+macros, so the eight macros are empty cells in the GDS. The chip's
+stream-out must supply their layout.
+
+Each Liberty view is written by OpenSTA's ``write_timing_model`` in an
+OpenROAD session that loads its corner alone, so the fast view never
+carries slow-corner delays. The constraints behind the views hold
+``scan_en`` and ``scan_mode`` at 0 and leave out ``set_driving_cell``, so
+the models cover functional mode only, and the clock port's driver is not
+counted into every arc. Every arc counts from the block's clock pin and
+therefore includes the block's own insertion delay. For shift-mode timing,
+time the netlist with its SPEF and ``rpe_shift.sdc``. The two SDC views
+refer to pins inside the block and serve that flat timing alone.
+
+``make check-views`` reads the views back with ``tests/views/run.sh``
+(verification document, section View read-back). It holds the abstract to
+the frozen die, the pin sides, layers and bit order of the floorplan, the
+netlist's ports, the M9 supply pins and the obstructions. It then times
+each Liberty view at its own corner in a wrapper and compares it port by
+port with the flat block, netlist and SPEF, with the derates and drivers
+set aside. Every port's worst setup and hold slack must agree within 2 ps.
+
+Limits of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two properties of ``write_timing_model`` make a model optimistic against
+the block's sign-off:
+
+- It leaves out the SDC's derates, so the 5% OCV on cells and nets (10% on
+  the macros) is in no arc. A port's setup slack read from a model
+  therefore exceeds the block's sign-off slack.
+- Each output has one clock-to-output arc, the latest. Output hold read
+  from a model counts from the latest arrival instead of the earliest, and
+  is optimistic by the spread between the two.
+
+On the clock-tree stand-in of the view read-back (verification document,
+section View read-back), the model's input setup slack exceeded the
+sign-off slack by up to 59 ps at SS and 34 ps at FF (``fill_data[295]``),
+and the single clock-to-output arc overstated output hold by up to 167 ps
+at SS and 84 ps at FF (``job_ready``). ``make check-views`` prints both
+figures for the views at hand, on its lines that begin with
+``views: note``.
+
+The block's own sign-off holds every port to the specification's outside
+budgets with OCV at both corners. If your side of each path meets the
+outside budgets below, you need no margin for the block's side. Where you
+time through a model instead, either time the boundary paths flat with
+``rpe.v``, ``rpe.spef`` and your derates, or take from every setup and
+hold slack that you read from a model at least the figures that ``make
+check-views`` printed for those views.
+
+Clocks and port budgets
+-----------------------
+
+The port budgets count from the mean clock arrival at the port registers,
+the registers that capture the inputs and drive the outputs of each port
+(1,267 on the ``core_clk`` ports in run s2). Balance the chip's tree so
+that the registers on the far side of each core port are clocked at the
+arrival at the ``core_clk`` pin plus this mean. Sign-off holds every
+register on the ``core_clk`` ports within 5% of the period (45.45 ps) of
+the mean at every corner.
+
+.. list-table:: ``core_clk`` arrival at the port registers, ps, run s2
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Farthest from the mean
+   * - SS
+     - 345.9
+     - not recorded
+     - 396.5 (``intake.staging[152]_reg``)
+     - 50.6
+   * - TT
+     - not recorded
+     - not recorded
+     - not recorded
+     - 42.4
+   * - FF
+     - not recorded
+     - not recorded
+     - not recorded
+     - 37.0
+
+Run s2 missed the 45.45 ps at SS on 3 registers of the job intake. The
+models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``core_clk`` and ``ring_clk``. These are not the mean that the budgets
+count from, so do not balance to them.
+
+Across every register and macro clock pin, gated branches included, the
+trees of run s2 spanned these arrivals (``tests/metrics/run.sh`` on the
+final database of run e4):
+
+.. list-table:: Whole-tree arrival, ps, run s2
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+   * - ``core_clk``
+     - SS
+     - 210.4
+     - 436.6
+   * - ``core_clk``
+     - FF
+     - 136.5
+     - 273.6
+   * - ``ring_clk``
+     - SS
+     - 127.1
+     - 313.8
+
+``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its port
+budgets also count from the mean arrival at the ring's port registers, but
+its insertion delay is small against their 5 ns.
+
+.. list-table:: Outside budgets in functional mode
+   :header-rows: 1
+
+   * - Edge
+     - Inputs
+     - Outputs
+     - Clock
+     - Outside delay, min and max
+     - Left inside
+   * - West
+     - ``fill_valid``, ``fill_data``, ``req_ready``
+     - ``req_valid``, ``req_data``
+     - ``core_clk``
+     - 0 and 364 ps
+     - 545 ps
+   * - North
+     - ``job_valid``, ``job_first``, ``job_data``
+     - ``job_ready``
+     - ``core_clk``
+     - 0 and 409 ps
+     - 500 ps
+   * - East
+     - ``res_ready``
+     - ``res_valid``, ``res_data``
+     - ``core_clk``
+     - 0 and 455 ps
+     - 454 ps
+   * - South
+     - ``ring_in``, ``ring_shift``, ``ring_update``
+     - ``ring_out``
+     - ``ring_clk``
+     - 0 and 5 ns
+     - 5 ns
+
+The same figures hold for inputs and outputs. The minimum of 0 ps means that
+an input must not change before the mean arrival, and that an output can
+change as early as the mean arrival. The budgets assume that every input,
+clocks included, is driven by ``BUFx4_ASAP7_75t_L`` or a stronger cell, and
+that no output is loaded with more than 5 fF on the west, north and east
+edges or 10 fF on the south edge. The reset pins, ``scan_in`` and
+``scan_out`` are bounded to one core period in functional mode and have no
+other budget.
+
+In shift mode every port has 5 ns of the 10 ns period. The ring ports,
+``ring_rst_n``, ``scan_in[15]`` and ``scan_out[15]`` count from
+``ring_clk``, and the rest from ``core_clk``.
+
+Driving the ports
+-----------------
+
+While ``job_valid`` is low, ``job_first`` and ``job_data`` can carry any
+value and can change in every cycle. While ``fill_valid`` is low,
+``fill_data`` can do the same. The block ignores them in those cycles, so
+the upstream needs to hold nothing. Holding them still saves the power of
+the port logic behind them (see Power below).
+
+The fill bus has no back-pressure. The interpolator must send each row of
+an accepted request once, and the last row within 512 ``core_clk`` cycles
+of the request's acceptance. ``res_valid`` stays high with ``res_data``
+constant until the result is taken. ``scan_en`` and ``scan_mode`` must be
+low in functional operation.
+
+Configuration ring
+------------------
+
+The ring is a 191-bit chain on ``ring_clk`` (interface document, section
+Configuration ring). You program it in three steps:
+
+1. Hold ``ring_shift`` high for 191 ``ring_clk`` edges and present bit 0
+   first on ``ring_in``. ``ring_out`` shows the chain's bit 0, so the old
+   contents come out in the same order while the new ones go in.
+2. Drop ``ring_shift``, then raise ``ring_update``. The first edge at which
+   ``ring_update`` is high after a low one copies bits 189 to 0 into the
+   shadow and starts the transfer, and the core has the new configuration
+   within 3 ``ring_clk`` periods. ``ring_shift`` and ``ring_update`` must
+   never be high in the same cycle.
+3. To read back, shift 191 bits again and write the same values. Bit 190
+   is set when an update was ignored because a transfer was still in
+   progress. Write 0 into it to clear it.
+
+Updates at least 6 ``ring_clk`` periods apart are always accepted. Read
+bit 190 back after each update to see that it was taken. The read-back
+shows the chain, not the core's configuration, so the limits that the core
+applies on the way in (a survivor count of 0 taken as 1, a step limit
+above 4 taken as 4) do not appear. A job runs under the configuration that
+was current when its beat 0 was accepted, so an update never changes a job
+in flight.
+
+Resets
+------
+
+Each reset pin passes through a two-stage synchronizer on its own clock,
+for both assertion and release. Both clocks must therefore run while a
+reset is asserted, and each reset must be held for at least 8 cycles of
+its clock. The logic and the ports of a domain enter reset on the second
+clock edge after the pin falls and leave it together. In functional mode
+the reset pins are asynchronous, and their hold is not checked.
+
+At power-up, assert both resets with both clocks running, release
+``ring_rst_n``, program the ring and update it, then release
+``core_rst_n``. The core then starts with your configuration. The
+transfer of that update waits for the core's release, and any further
+update until then is ignored and sets bit 190. If you release the core
+first, it starts with the reset values of the ring, and your update takes
+effect for the jobs whose beat 0 is accepted after it lands.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the job queue, the search, the results and every
+outstanding request, so jobs and results in flight are lost and must be
+sent again. It also clears the core's configuration. On release the core
+asks the ring for its shadow. If the shadow has been updated since the last
+ring reset, the core loads it, with the limits above, and otherwise it
+loads the reset values. The ring answers only while ``ring_clk`` runs and
+the ring is out of reset. An update that meets this transfer is ignored
+and sets bit 190, like any update during a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - After the release
+   * - ``job_ready``
+     - Low
+     - Rises once the configuration has landed, within 8 ``ring_clk``
+       periods of the release. The intake drops beats until one with
+       ``job_first`` high.
+   * - ``req_valid``
+     - Low
+     - Stays low until ``fill_valid`` has been low for 512 consecutive
+       cycles, and then until a job has been ranked
+   * - ``req_data``
+     - Keeps its last value, unknown after power-up
+     - Valid only with ``req_valid``
+   * - ``res_valid``
+     - Low, and a waiting result is lost
+     - Low until the first new job's result
+   * - ``res_data``
+     - Keeps its last value, unknown after power-up
+     - Valid only with ``res_valid``
+   * - ``fill_valid``, ``fill_data``
+     - Rows are dropped
+     - A row is written only when its tag matches an outstanding request,
+       so rows of requests lost in the reset are dropped
+   * - ``job_valid``, ``req_ready``, ``res_ready``
+     - Ignored
+     - Taken as usual
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset sets the chain to its reset values (interface document,
+section Configuration ring), clears the shadow's valid flag and any
+transfer in progress, and keeps the shadow. The core, its configuration and
+every job are untouched. During the reset ``ring_out`` shows bit 0 of the
+reset chain, which is 0, and ``ring_shift`` and ``ring_update`` are
+ignored. A transfer interrupted by a ring reset lands whole or not at all.
+
+Because the flag is cleared, a core reset that follows a ring reset loads
+the reset values, not the configuration in use. After every ring reset,
+program the ring and update it before the next core reset.
+
+Test mode
+---------
+
+The block has 16 scan chains. ``scan_mode`` is held high for the whole
+test, and bypasses both reset synchronizers, so each domain's reset comes
+straight from its pin. ``scan_en`` high shifts the chains and opens every
+clock gate through its test enable. With ``scan_en`` low the gates follow
+their functional enables. Both clocks shift at 100 MHz, the period of the
+shift-mode constraints. Sign-off times functional mode (both pins low) and
+shift mode (both high), and no separate capture mode.
+
+.. list-table:: Scan chains, run s2
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 14
+     - ``core_clk``
+     - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to
+       ``scan_out[14]``
+     - 784 or 785 flops
+   * - 15
+     - ``ring_clk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 389 flops
+
+Run s2 had 12,151 scan flops (``tests/scan/run.sh`` on the final database
+of run e4). The four reset synchronizer flops have no scan, and the eight
+macros are on no chain. The ``core_clk`` flops are ordered by clock-gate
+domain and by placement, then cut into 15 chains of equal length.
+
+The kit's scan flop has only an inverted output, so every stage inverts and
+a chain of odd length returns its pattern inverted. The placement stage
+records each chain's clock, length and inversion, and every flop in order,
+in ``build/rpe/place/scan_chains.txt``. Your pattern generation needs that
+record with ``rpe.v``.
+
+Power
+-----
+
+Power is measured by ``tests/power/run.sh`` on the final database with its
+SPEF, at TT, from the activity of the testbench on the final netlist
+(verification document, section Power at idle and partial load). This
+command rebuilds every figure below:
+
+::
+
+   tests/power/run.sh --spef build/rpe/final/rpe_final.spef --groups build/rpe/final/rpe_final.odb
+
+Each figure comes from a window of one bench run. The window lengths are
+the bench's own, the same on the RTL and on every netlist of it.
+
+.. list-table:: Activity
+   :header-rows: 1
+
+   * - Load
+     - Bench run
+     - Window
+     - Core cycles
+   * - Full load
+     - ``test=workload``, the sustained workload (24 jobs, three survivors,
+       step limit 4, early exit off)
+     - From the fourth result taken to the last
+     - 14,792
+   * - Partial load
+     - ``test=partial``, one job per 2,240 cycles, early exit on (8 jobs)
+     - From beat 0 of the first job to beat 0 of the last
+     - 15,680
+   * - Idle
+     - ``test=idle``, no job and a quiet ring, with new random words on the
+       job and fill buses in every cycle
+     - From four ``ring_clk`` periods after the configuration update
+     - 18,000
+   * - Idle, buses still
+     - ``test=idle +still_buses`` (run ``idle_still``), the buses held at
+       their last value
+     - As idle
+     - 18,000
+
+.. list-table:: Power at TT, mW, run s2
+   :header-rows: 1
+
+   * - Load
+     - Clock
+     - Registers
+     - Combinational
+     - Macros (estimate)
+     - Leakage
+     - Standard cells
+     - Share of full load
+   * - Full load
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 35.76
+     - 100%
+   * - Partial load
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 13.00
+     - 36.35%
+   * - Idle
+     - 2.44
+     - 0.67
+     - 2.23
+     - not recorded
+     - not recorded
+     - 5.35
+     - 14.95%
+   * - Idle, buses still
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
+The figures of run s2 come from ``tests/power/run.sh`` on the final database
+of run e4, the layout of sign-off run s2. That run was made without
+``--groups``, so the split is recorded for idle alone, from the timer's
+groups, and ``idle_still`` was not run. Standard-cell power is the sum of
+the clock, register and combinational groups, and the leakage is the part of
+it that the timer reports as leakage. The specification limits idle
+standard-cell power to 14% of full load and partial-load power to 48%. Run
+s2 missed the idle limit.
+
+The macros have a typical view only, so their power is an estimate. Sign-off
+run s2 reported 92.3 mW for the workload at TT, of which 60.5 mW in the
+macros and 10.2 mW in the clock network, from its own simulation of the
+workload on the final netlist.
+
+The idle run changes the job and fill buses in every cycle, as the
+interface allows, so its figure includes the port logic behind them. The
+``idle_still`` run gives the idle power of an upstream that holds its buses
+still while their valid is low.
 
 Supply and bumps
 ----------------
 
 The block's M8 and M9 straps stand for the chip's grid over the block, and
-the chip connects to them. The chip must place the bumps of each rail on a
-square pitch of 50 um over the block, never wider than 55 um in either
-direction, with the VSS array offset by half a pitch diagonally from the VDD
-array. Each bump's pad, 16 um square, must land on the M9 straps of its
-rail.
+the chip connects to them. The abstract gives their places as the VDD and
+VSS pins on M9.
+
+.. list-table:: Straps (``flow/setup.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - VDD to VSS spacing
+     - Pitch of each rail
+   * - M8
+     - Horizontal
+     - 1.6 um
+     - 0.4 um
+     - 12.6 um
+   * - M9
+     - Vertical
+     - 1.6 um
+     - 0.4 um
+     - 12.6 um
+
+The chip must place the bumps of each rail on a square pitch of 50 um over
+the block, never wider than 55 um in either direction, with the VSS array
+offset by half a pitch diagonally from the VDD array. Each bump's pad, 16 um
+square, must land on the M9 straps of its rail. At 50 um, 15 bumps of each
+rail fall on the block, and at 55 um 12 (``signoff/rpe.bumps50.toml`` and
+``signoff/rpe.bumps55.toml``).
 
 Static drop budget
 ------------------
@@ -94,6 +562,7 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - 0.94%
      - 0.67%
      - s2
+
 On the layout of run s2 the block's own share, fed over the straps, is at
 most 0.94%, within its 1.5%. The chip grid's share, the difference between
 the bump runs and the strap run, is at most 0.74% at the nominal pitch
