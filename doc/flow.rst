@@ -688,7 +688,15 @@ Global routing then runs on the whole block, which takes about 20 s, and
 the guides of every net that was not touched are dropped again, because the
 detailed router routes every net that has guides from scratch, wires or
 not. Fill goes in, the touched nets are routed in detail, and the antennas
-are checked as in the route stage. The session writes the database before
+are checked as in the route stage.
+
+The detailed router can stop with DRT-1231 on a pin of a net that was not
+touched and that it found no access point for (``cost_compare.costs[3]_reg/SI``
+in run e6, after 40 minutes). The session then adds that pin's net to the
+touched nets, gives it guides and routes again, at most three times. It
+keeps each such pin in ``no_access_pins.txt`` in the stage's folder with
+the SHA-256 of the routed database, so that a later run on the same
+database routes those nets from the start. The session writes the database before
 extraction and reports the slack on fresh parasitics.
 
 Hand-off files

@@ -73,19 +73,22 @@ progress eco "[llength $touched] nets touched of [dict size $routed] routed"
 
 # Give the touched nets new guides and drop every other net's, because the detailed router routes
 # every net that has guides from scratch, wires or not (run e5's no-edit control)
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc guide_touched {block touched_names} {
+  global signal_layers route_adjustment route_congestion_iterations out_dir
+  foreach net [$block getNets] {
+    if {[dict exists $touched_names [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
+  foreach net [$block getNets] {
+    if {![dict exists $touched_names [$net getName]]} {
+      $net clearGuides
+    }
   }
 }
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
-foreach net [$block getNets] {
-  if {![dict exists $touched_names [$net getName]]} {
-    $net clearGuides
-  }
-}
+guide_touched $block $touched_names
 progress eco "global routing of the touched nets"
 
 # Fill every gap before detailed routing, so that the router sees the fill
@@ -93,9 +96,61 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Route in detail, then check antennas and repair them if the rules flag any
-progress eco "detailed routing"
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+# Route in detail. The router can stop on a pin of an untouched net that has no access point
+# (DRT-1231, run e6); that net is then routed again too, and detailed routing starts over. Such pins
+# are kept with the routed database's hash, so that a later run on the same database routes their
+# nets from the start.
+proc pin_net {block pin_name} {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+set route_hash [lindex [exec sha256sum $build_dir/route/${design}_route.odb] 0]
+set known_file $out_dir/no_access_pins.txt
+if {[file exists $known_file]} {
+  set stream [open $known_file]
+  while {[gets $stream line] >= 0} {
+    lassign $line hash pin_name
+    set net [pin_net $block $pin_name]
+    if {$hash eq $route_hash && $net ne "NULL" && ![dict exists $touched_names [$net getName]]} {
+      progress eco "pin $pin_name had no access point on this routed database, so its net [$net getName] is routed again"
+      dict set touched_names [$net getName] 1
+      lappend touched $net
+      guide_touched $block $touched_names
+    }
+  }
+  close $stream
+}
+for {set attempt 1} {1} {incr attempt} {
+  progress eco "detailed routing, attempt $attempt"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set net [pin_net $block $pin_name]
+  if {$net eq "NULL"} {
+    error "eco: detailed routing stopped on pin $pin_name, which the design does not hold"
+  }
+  set stream [open $known_file a]
+  puts $stream [list $route_hash $pin_name]
+  close $stream
+  progress eco "pin $pin_name has no access point, so its net [$net getName] is routed again"
+  dict set touched_names [$net getName] 1
+  lappend touched $net
+  guide_touched $block $touched_names
+}
 set violations 0
 if {[file exists $out_dir/drc.rpt]} {
   set stream [open $out_dir/drc.rpt]
