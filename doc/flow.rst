@@ -696,7 +696,15 @@ in run e6, after 40 minutes). The session then adds that pin's net to the
 touched nets, gives it guides and routes again, at most three times. It
 keeps each such pin in ``no_access_pins.txt`` in the stage's folder with
 the SHA-256 of the routed database, so that a later run on the same
-database routes those nets from the start. The session writes the database before
+database routes those nets from the start.
+
+Detailed routing stops after ``eco_route_iterations`` passes (8). When
+violations remain, the session drops the round's edits and copies the
+route stage's database to ``rpe_eco.odb`` unchanged, writes
+``eco_applied 0`` in ``eco.rpt`` and ends, so that the final stage never
+reads a layout with router violations. On run r5 the round stood still at
+558 violations from its fourth pass (run e6), so the final stage of that
+run reads the route stage's layout, without the ECO's hold repair. The session writes the database before
 extraction and reports the slack on fresh parasitics.
 
 Hand-off files

@@ -131,7 +131,7 @@ if {[file exists $known_file]} {
 for {set attempt 1} {1} {incr attempt} {
   progress eco "detailed routing, attempt $attempt"
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -158,6 +158,20 @@ if {[file exists $out_dir/drc.rpt]} {
   close $stream
 }
 progress eco "detailed routing left $violations violations"
+
+# Pass the routed database on unchanged when the round's routing did not converge, so that the final
+# stage never reads a layout with router violations (runs e5 and e6 kept 530 to 560)
+if {$violations > 0} {
+  progress eco "the round's edits are dropped: the routed database goes on unchanged"
+  file copy -force $build_dir/route/${design}_route.odb $out_dir/${design}_eco.odb
+  set figures [open $out_dir/eco.rpt w]
+  puts $figures "eco_applied 0"
+  puts $figures "touched_nets [llength $touched]"
+  puts $figures "flagged_nets [dict size $flagged_nets]"
+  puts $figures "drc_violations $violations"
+  close $figures
+  exit
+}
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 if {$antennas > 0} {
   progress eco "repairing $antennas antenna violations"
@@ -178,6 +192,7 @@ dict for {corner tag} $corners {
 }
 progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
 set figures [open $out_dir/eco.rpt w]
+puts $figures "eco_applied 1"
 puts $figures "touched_nets [llength $touched]"
 puts $figures "flagged_nets [dict size $flagged_nets]"
 puts $figures "drc_violations $violations"

@@ -117,6 +117,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set setup_margin_ps 15
 set hold_margin_ps 10
+# The ECO round's detailed routing stops after this many passes; the route stage converged by its
+# seventh (run r5), and the ECO rounds that did not converge stood still from their third
+set eco_route_iterations 8
 # Electrical repair after routing keeps 5% below the slew limit, because sign-off's extraction
 # read 12 pins 1% over the limit that the flow's repair had met (run s1)
 set slew_margin_percent 5
