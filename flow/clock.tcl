@@ -495,7 +495,7 @@ foreach entry $macro_pins {
     lappend found [list $net $driver [late_arrival $pin_name]]
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^BUF} [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$load findITerm Y] getNet]
       }
     }

@@ -40,9 +40,12 @@ module rpe_fill_writer (
       row_valid <= fill_valid;
   end
 
+  // Keep the bus words of idle cycles out of the row register
+  wire [370:0] fill_word = fill_data[370:0] & {371{fill_valid}};
+
   always @(posedge clk)
     if (fill_valid)
-      row <= fill_data[370:0];
+      row <= fill_word;
 
   // Decode the tag a cycle ahead of the write
   assign tag_valid = row_valid;

@@ -46,18 +46,21 @@ module rpe_job_intake (
       beat <= beat + 2'd1;
   end
 
+  // Keep the bus words of idle cycles out of the staging and entry registers
+  wire [127:0] job_word = job_data & {128{job_valid}};
+
   // Hold beats 0 to 2 and the configuration of beat 0
   always @(posedge clk)
     if (take_first)
-      staging[127:0] <= job_data;
+      staging[127:0] <= job_word;
 
   always @(posedge clk)
     if (take_next & (beat == 2'd1))
-      staging[255:128] <= job_data;
+      staging[255:128] <= job_word;
 
   always @(posedge clk)
     if (take_next & (beat == 2'd2))
-      staging[383:256] <= job_data;
+      staging[383:256] <= job_word;
 
   always @(posedge clk)
     if (take_first)
@@ -66,11 +69,11 @@ module rpe_job_intake (
   // Write the entry with beat 3
   always @(posedge clk)
     if (take_last & !write_index)
-      refs0 <= {job_data, staging};
+      refs0 <= {job_word, staging};
 
   always @(posedge clk)
     if (take_last & write_index)
-      refs1 <= {job_data, staging};
+      refs1 <= {job_word, staging};
 
   always @(posedge clk)
     if (take_last & !write_index)

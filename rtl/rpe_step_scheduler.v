@@ -184,7 +184,7 @@ module rpe_step_scheduler #(
       assign view_closing[e] = hit ? next_closing[e] : plan_closing[e];
       assign view_disp[12 * e +: 12] = hit ? moved_disp[12 * e +: 12] : old_disp;
       assign view_steps[3 * e +: 3] = hit ? next_steps[3 * e +: 3] : steps[3 * e +: 3];
-      assign view_cost[21 * e +: 21] = hit ? cmp_cost : cost[21 * e +: 21];
+      assign view_cost[21 * e +: 21] = ({21{hit}} & cmp_cost) | ({21{!hit}} & cost[21 * e +: 21]);
     end
   endgenerate
 
