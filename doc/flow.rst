@@ -607,6 +607,50 @@ setup budgets, so that both keep one reference register; sign-off leaves
 the variable unset and reads 0 ps. A 20 ps margin on every endpoint took
 8,782 hold buffers (round e1 in ``runs/``).
 
+The setup margin is derived from a comparison of the flow's own timing
+with sign-off's, endpoint by endpoint, on the same layout.
+``flow/setup_margin.py`` times the clock stage's database with placement
+parasitics and the route stage's database with global routing again, each
+through ``flow/compare_slack.tcl``, and joins them with sign-off's setup
+slack in functional mode at SS by endpoint pin. Over the endpoints whose
+sign-off slack is within 100 ps of sign-off's worst, it takes the flow's
+slack less sign-off's, so that a positive figure means the flow was
+optimistic::
+
+   python3 flow/setup_margin.py --signoff SIGNOFF_FOLDER/timing/func/SS \
+      --stage clock build/rpe/clock/rpe_clock.odb placement \
+      --stage route build/rpe/route/rpe_route.odb global --out OUT
+
+On the layout of run r5 and sign-off run s3 (771 near endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Median
+     - 99th percentile
+     - Worst
+   * - Clock, placement parasitics
+     - +4.5 ps
+     - +37.5 ps
+     - +83.8 ps
+   * - Route, global routing
+     - -9.9 ps
+     - +3.9 ps
+     - +19.3 ps
+
+The route stage's view is the one that the last setup repair before
+detailed routing works on. It was optimistic by at most 3.9 ps on 99% of
+the near endpoints and by 19.3 ps on the worst. Run e4 had shown a further
+11 ps lost where the ECO round rerouted the whole block. A margin of 15 ps
+covers both the 99th percentile and that loss, and run s3 met setup at SS
+with 9.3 ps to spare. The clock stage's estimate is too optimistic (38 ps
+at the 99th percentile, mostly on long register paths) for its margin to
+matter: the route stage repairs again. The port paths read 45 ps worse at
+global route than at sign-off, because the route stage picks the budgets'
+reference register before any wire is estimated (see the record of run
+e6).
+
 Repair after routing keeps 5% below the slew limit, because on the first
 routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
 repair had met.
@@ -728,11 +772,17 @@ layout of its fakeram macros, so they stay empty cells in the GDS.
 ``flow/views.tcl`` runs once for each corner (``RPE_VIEW_CORNER`` is
 ``slow`` or ``fast``) and loads that corner alone, because with both loaded
 every view takes the slow clock-to-output. It writes
-``build/rpe/views/rpe_views.sdc``, the functional constraints without
-``set_driving_cell``, because the timing model would otherwise count the
-input driver into every arc. It reads the final database and SPEF and
-writes the Liberty view of its corner, and the slow session also writes the
-LEF abstract. The integration notes list the views.
+``build/rpe/views/rpe_model_SS.sdc`` or ``rpe_model_FF.sdc``, the functional
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the input driver into every arc. It reads the final
+database and SPEF and writes the Liberty view of its corner, and the slow
+session also writes the LEF abstract. ``flow/view_constraints.tcl`` runs
+once for each mode (``RPE_VIEW_MODE`` is ``func`` or ``shift``), reads the
+final database and SPEF at both corners and then the mode's SDC, and
+writes it with every budget resolved against the final layout's reference
+register. ``make views`` writes these with the GDS, netlist and SPEF in
+``build/rpe/views``, and ``make check-views`` reads them back (verification
+document, section View read-back). The integration notes list the views.
 
 ``flow/bumps.tcl`` places each rail's bumps on a square array over the die,
 VSS half a pitch diagonally from VDD, and writes one feed point every 2 um

@@ -88,13 +88,12 @@ the block's sign-off:
   from a model counts from the latest arrival instead of the earliest, and
   is optimistic by the spread between the two.
 
-On the clock-tree stand-in of the view read-back (verification document,
-section View read-back), the model's input setup slack exceeded the
-sign-off slack by up to 59 ps at SS and 34 ps at FF (``fill_data[295]``),
-and the single clock-to-output arc overstated output hold by up to 167 ps
-at SS and 84 ps at FF (``job_ready``). ``make check-views`` prints both
-figures for the views at hand, on its lines that begin with
-``views: note``.
+On the final layout of run r5 (``tests/views/run.sh``), the model's
+input setup slack exceeded the sign-off slack by up to 56.6 ps at SS and
+32.7 ps at FF (``fill_data[279]``), and the single clock-to-output arc
+overstated output hold by up to 155.0 ps at SS and 75.7 ps at FF
+(``job_ready``). ``make check-views`` prints both figures for the views
+at hand, on its lines that begin with ``views: note``.
 
 The block's own sign-off holds every port to the specification's outside
 budgets with OCV at both corners. If your side of each path meets the
@@ -107,48 +106,46 @@ check-views`` printed for those views.
 Clocks and port budgets
 -----------------------
 
-The port budgets count from the mean clock arrival at the port registers,
-the registers that capture the inputs and drive the outputs of each port
-(1,267 on the ``core_clk`` ports in run s2). Balance the chip's tree so
-that the registers on the far side of each core port are clocked at the
-arrival at the ``core_clk`` pin plus this mean. Sign-off holds every
-register on the ``core_clk`` ports within 5% of the period (45.45 ps) of
-the mean at every corner.
+The port budgets count from the mean clock arrival at the registers of
+each clock, and sign-off holds every register on the ``core_clk`` ports
+(1,267 of them) within 5% of the period (45.45 ps) of that mean at every
+corner. Balance the chip's tree so that the registers on the far side of
+each core port are clocked at the arrival at the ``core_clk`` pin plus
+this mean.
 
-.. list-table:: ``core_clk`` arrival at the port registers, ps, run s2
+.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off run s3
    :header-rows: 1
 
    * - Corner
-     - Mean
-     - Earliest
-     - Latest
-     - Farthest from the mean
+     - Mean over the registers
+     - Port register farthest from the mean
+     - Its arrival
+     - Distance
    * - SS
-     - 345.9
-     - not recorded
-     - 396.5 (``intake.staging[152]_reg``)
-     - 50.6
+     - 346.9
+     - ``intake.refs0[495]_reg``
+     - 312.2
+     - 34.7
    * - TT
-     - not recorded
-     - not recorded
-     - not recorded
-     - 42.4
+     - 263.0
+     - ``intake.refs0[495]_reg``
+     - 237.0
+     - 26.0
    * - FF
-     - not recorded
-     - not recorded
-     - not recorded
-     - 37.0
+     - 216.8
+     - ``intake.refs0[495]_reg``
+     - 195.8
+     - 21.0
 
-Run s2 missed the 45.45 ps at SS on 3 registers of the job intake. The
-models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+The models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 ``core_clk`` and ``ring_clk``. These are not the mean that the budgets
 count from, so do not balance to them.
 
 Across every register and macro clock pin, gated branches included, the
-trees of run s2 spanned these arrivals (``tests/metrics/run.sh`` on the
-final database of run e4):
+trees of run r5 span these arrivals (``tests/metrics/run.sh`` on its final
+database):
 
-.. list-table:: Whole-tree arrival, ps, run s2
+.. list-table:: Whole-tree arrival, ps, run r5
    :header-rows: 1
 
    * - Clock
@@ -157,16 +154,20 @@ final database of run e4):
      - Latest
    * - ``core_clk``
      - SS
-     - 210.4
-     - 436.6
+     - 207.7
+     - 432.1
    * - ``core_clk``
      - FF
-     - 136.5
-     - 273.6
+     - 133.7
+     - 277.1
    * - ``ring_clk``
      - SS
-     - 127.1
-     - 313.8
+     - 127.6
+     - 300.6
+   * - ``ring_clk``
+     - FF
+     - 84.8
+     - 194.4
 
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its port
 budgets also count from the mean arrival at the ring's port registers, but

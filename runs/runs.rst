@@ -239,3 +239,53 @@ estimated wire parasitics.
      - not run
      - 10,326
      - :doc:`s2_signoff`
+   * - c8
+     - c4e60cf
+     - clock tree
+     - +4.7
+     - 0
+     - +9.7
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`c8_port_registers`
+   * - c9
+     - trial on the placement of c8, not kept
+     - clock tree
+     - +4.7
+     - 0
+     - +9.7
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`h1_hold_classes`
+   * - r5
+     - c4e60cf
+     - detailed route
+     - -25.4 (global route)
+     - -75.4 (global route)
+     - +9.9 (global route)
+     - 0
+     - 0
+     - 10,245
+     - :doc:`e6_eco_touched_nets`
+   * - e6
+     - 3f4000f
+     - ECO round, stopped in detailed routing
+     - +9.6 (routed, before repair)
+     - 0
+     - -39.0 before, +10.0 after repair (inputs 20 ps early)
+     - 0
+     - 558 when stopped
+     - not written
+     - :doc:`e6_eco_touched_nets`
+   * - s3
+     - layout of r5 (flow of c4e60cf), pending list of the next commit
+     - sign-off slack, clocks, electrical
+     - +9.3 (func)
+     - 0
+     - -17.7 (func, FF); -19.2 (func and shift, SS)
+     - 0
+     - 0
+     - 10,245
+     - :doc:`s3_signoff`
