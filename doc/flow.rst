@@ -841,7 +841,8 @@ signal layers M2 to M7), the starting utilization, the macro rows,
 orientations and pin side, equal channels of at least 10 um under their soft
 blockages, the 1 um keep-out around every macro, the side, layer and bit
 order of every pin, the 16 scan chains and their clocks, the supply layers,
-and the lane band density.
+the lane band density, and the frozen outline: the die must be exactly
+0 0 173.664 231.12 um and the core 1.08 1.08 172.584 230.04 um.
 
 Each of these stops was made to fail once on a damaged copy in a scratch
 folder, with these lines:
@@ -863,6 +864,9 @@ folder, with these lines:
      - ``window_buffer.W0_1.ram overlaps window_buffer.W0_0.ram``
    * - One macro VDD pin cut off
      - ``1 supply pins are not connected``
+   * - The placed database of run e4 with its die widened to 174.096 um
+     - ``FAIL frozen_outline``, ``FAIL (2 checks)`` (the pins on the east
+       edge moved off it too)
 
 Known limits
 ------------
