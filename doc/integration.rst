@@ -418,7 +418,7 @@ the bench's own, the same on the RTL and on every netlist of it.
      - As idle
      - 18,000
 
-.. list-table:: Power at TT, mW, run s2
+.. list-table:: Power at TT, mW, layout of run r5
    :header-rows: 1
 
    * - Load
@@ -426,55 +426,57 @@ the bench's own, the same on the RTL and on every netlist of it.
      - Registers
      - Combinational
      - Macros (estimate)
-     - Leakage
+     - Of which leakage
      - Standard cells
      - Share of full load
    * - Full load
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - 35.76
-     - 100%
+     - 11.39
+     - 11.92
+     - 12.16
+     - 24.72
+     - 0.10
+     - 35.48
+     - 100.00%
    * - Partial load
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - 13.00
-     - 36.35%
+     - 4.62
+     - 3.47
+     - 4.57
+     - 8.42
+     - 0.10
+     - 12.65
+     - 35.66%
    * - Idle
-     - 2.44
-     - 0.67
-     - 2.23
-     - not recorded
-     - not recorded
-     - 5.35
-     - 14.95%
+     - 2.40
+     - 0.68
+     - 1.93
+     - 1.03
+     - 0.13
+     - 5.01
+     - 14.12%
    * - Idle, buses still
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 2.40
+     - 0.36
+     - 0.08
+     - 1.03
+     - 0.13
+     - 2.84
+     - 7.99%
 
-The figures of run s2 come from ``tests/power/run.sh`` on the final database
-of run e4, the layout of sign-off run s2. That run was made without
-``--groups``, so the split is recorded for idle alone, from the timer's
-groups, and ``idle_still`` was not run. Standard-cell power is the sum of
-the clock, register and combinational groups, and the leakage is the part of
-it that the timer reports as leakage. The specification limits idle
-standard-cell power to 14% of full load and partial-load power to 48%. Run
-s2 missed the idle limit.
+The figures come from ``tests/power/run.sh --groups`` on the final
+database of run r5 with its SPEF, the layout of sign-off run s3.
+Standard-cell power is the sum of the clock, register and combinational
+groups, and the leakage column is the part of it that the timer reports as
+leakage. The specification limits idle standard-cell power to 14% of full
+load and partial-load power to 48%. On this layout idle is 14.12% and
+partial load 35.66%, so the idle limit is missed.
+The RTL change of commit 47021af, which masks the idle bus words and gates
+``scheduler.cost``, is not in this layout; the clock stage's estimate put it
+at 11.0% (see the run records).
 
-The macros have a typical view only, so their power is an estimate. Sign-off
-run s2 reported 92.3 mW for the workload at TT, of which 60.5 mW in the
-macros and 10.2 mW in the clock network, from its own simulation of the
-workload on the final netlist.
+The macros have a typical view only, so the macro column is an estimate.
+Sign-off run s3 reported 92.0 mW for the workload at TT, of which 60.5 mW
+in the macros and 10.2 mW in the clock network, from its own simulation of
+the workload on the final netlist.
 
 The idle run changes the job and fill buses in every cycle, as the
 interface allows, so its figure includes the port logic behind them. The
@@ -553,19 +555,19 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - Run
    * - Bumps at 50 um
      - 1.30%
-     - 1.41%
-     - s2
+     - 1.38%
+     - s3
    * - Bumps at 55 um
      - 2.04%
-     - 1.57%
-     - s2
+     - 1.56%
+     - s3
    * - M9 straps (block alone)
-     - 0.94%
-     - 0.67%
-     - s2
+     - 0.91%
+     - 0.58%
+     - s3
 
-On the layout of run s2 the block's own share, fed over the straps, is at
-most 0.94%, within its 1.5%. The chip grid's share, the difference between
-the bump runs and the strap run, is at most 0.74% at the nominal pitch
-(VSS) and 1.10% at the widest (VDD), within its 1.5%. The whole path stays
-at most 2.04%, against the 3% limit.
+On the layout of run r5 (sign-off run s3) the block's own share, fed over
+the straps, is at most 0.91%, within its 1.5%. The chip grid's share, the
+difference between the bump runs and the strap run, is at most 0.80% at
+the nominal pitch (VSS) and 1.13% at the widest (VDD), within its 1.5%.
+The whole path stays at most 2.04%, against the 3% limit.

@@ -127,3 +127,21 @@ on), and setup and hold were unchanged. It is not in the flow yet.
 The clock-stage script also stopped on the changed RTL with ``invalid
 command name "NULL"`` in its walk of the macro clock tree, which follows
 every buffer load, a dummy load with no output net included.
+
+The two design changes and the clock-stage fix are in commit 47021af. Run
+c10, the flow from synthesis through the clock stage at that commit on a
+clean build folder (8 threads), reproduced the trial's figures: setup WNS
++8.5 ps, hold WNS +9.7 ps, 701 pad buffers and 5,756 hold buffers. Its idle
+power has been estimated only through the trial above; the routed layout
+and sign-off of this RTL are the next runs.
+
+On the final layout
+-------------------
+
+``tests/power/run.sh --groups`` on the final database of run r5 with its
+SPEF (sign-off run s3, the RTL before commit 47021af) read idle at 14.12%
+of full load (5.01 of 35.48 mW), partial load at 35.66% and idle with the
+buses held still at 7.99%, and ended in ``FAIL`` on the idle limit. The
+same parts lead as in the clock stage's estimate: the ungated core tree
+7.61%, the port input buffers 5.26% and the D pins of the port registers
+1.00% of full load.

@@ -289,3 +289,13 @@ estimated wire parasitics.
      - 0
      - 10,245
      - :doc:`s3_signoff`
+   * - c10
+     - 47021af
+     - clock tree
+     - +8.5
+     - 0
+     - +9.7
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`i1_idle_power`
