@@ -48,7 +48,9 @@ database, its DEF and its SPEF (``build/rpe/final/``).
        every port budget resolved to a number and a reference pin
 
 The abstract and both Liberty views are committed as ``views/rpe.lef``,
-``views/rpe_SS.lib`` and ``views/rpe_FF.lib``. Sign-off compares each of
+``views/rpe_SS.lib`` and ``views/rpe_FF.lib``, made from the layout of run
+r5 (sign-off run s3, which passed its ``rebuilt`` check). They do not yet
+hold the RTL change of commit 47021af. Sign-off compares each of
 them with the file that ``make views`` builds, so a committed view that no
 longer matches the layout fails sign-off. The GDS, netlist, SPEF and SDC
 are not committed, and you rebuild them with ``make views``.
