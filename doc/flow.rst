@@ -339,6 +339,16 @@ The scan chains are stitched next, on the global placement. Ports are
 buffered, slew, capacitance and fanout are repaired, and the cells are
 legalized.
 
+Note that ``buffer_ports`` and ``repair_design`` pass over an input that case
+analysis holds. Both modes hold ``scan_mode``, so on the layouts up to run
+s5 its port drove its five loads, 145 um away, with no buffer, and their
+slew came to 329.7 ps at SS against the 320 ps limit. The stage therefore
+frees ``scan_mode`` for those two commands and reads the constraints again
+after them, and it stops unless the port then drives its input buffer
+alone. The ECO round's functional repair frees it in the same way.
+``scan_en`` is held in both modes as well. Its net is buffered and repaired
+by the clock stage's shift session, which frees it.
+
 The stage then stops on an illegal macro (unplaced, off the manufacturing
 grid, outside the core or overlapping another), on a supply pin left off its
 net or a grid that ``check_power_grid`` rejects, and on any endpoint that is

@@ -75,7 +75,11 @@ if {$mode eq "func"} {
 set eco_setup_margin_ps 8
 remove_fillers
 if {$mode eq "func"} {
+  # repair_design passes over a net that case analysis holds, so scan_mode, which both modes hold, is
+  # freed for it and the constraints are read again after it
+  unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin $slew_margin_percent
+  read_constraints sdc/${design}_${mode}.sdc
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

@@ -60,11 +60,22 @@ if {$global_density > $lane_density_limit} {
 progress place "scan stitching"
 scan_stitch $block $core_chains $ring_chain $out_dir/scan_chains.txt
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout. buffer_ports and repair_design pass over
+# an input that case analysis holds, and both modes hold scan_mode, so its port drove its loads 145 um
+# away unbuffered (329.7 ps of slew at SS on run s5, over the 320 ps limit). scan_mode is freed for
+# them, so that it gets its port buffer and its net is repaired like any other; the constraints are
+# then read again. scan_en is freed and repaired by the clock stage's shift session.
 progress place "port buffers and design repair"
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 buffer_ports
 repair_design
+read_constraints sdc/${design}_func.sdc
+set scan_mode_loads [llength [[$block findNet scan_mode] getITerms]]
+progress place "scan_mode port net: $scan_mode_loads load pins"
+if {$scan_mode_loads != 1} {
+  error "place: the scan_mode port drives $scan_mode_loads pins, not its port buffer alone"
+}
 
 # Legalize
 progress place "detailed placement"
