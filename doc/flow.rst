@@ -809,10 +809,11 @@ constraints after the parasitics.
   repair; sign-off read the worst setup path of run s4 3.2 ps worse than
   the flow. Registers, clock gates, latches and every cell on a clock net
   keep their master, so that no clock arrival or register timing check
-  moves. The driver of each pin over 95% of the slew limit at SS goes to
-  SLVT as well; a pin that a port drives has no driver cell and stays as
-  it is.
-- Both sessions: on each hold path under a floor of 3 ps, the SLVT swaps
+  moves.
+- Both sessions: the driver of each pin over 95% of the slew limit at SS
+  goes to SLVT, in each mode, because case analysis decides which arcs
+  reach a pin. A pin that a port drives has no driver cell and stays as it
+  is. On each hold path under a floor of 3 ps, the SLVT swaps
   are undone, and LVT cells whose worst setup path in the mode keeps more
   than 28 ps go to RVT. The kit's RVT views at SS lack some arcs of the
   XOR, XNOR and half-adder cells (STA-1111), so those keep LVT. In shift

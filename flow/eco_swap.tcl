@@ -3,9 +3,9 @@
 # RPE_SWAP_MODE names the mode (func or shift). The session swaps cells between threshold voltages
 # of the same footprint and pins (the kit's L, R and SL cells share one layout but for the implant
 # layers), so no wire changes and the ECO round's extracted parasitics still hold. In functional
-# mode, cells on setup paths within the margin and the drivers of pins over the slew limit's margin
-# go from LVT to SLVT. In both modes, on hold paths under the floor, those swaps are undone and cells
-# with setup slack to spare go from LVT to RVT.
+# mode, cells on setup paths within the margin go from LVT to SLVT. In both modes the drivers of pins
+# over the slew limit's margin go to SLVT, and on hold paths under the floor those swaps are undone
+# and cells with setup slack to spare go from LVT to RVT.
 source flow/setup.tcl
 source flow/helpers.tcl
 set out_dir $build_dir/swap
@@ -131,33 +131,34 @@ if {$mode eq "func"} {
       break
     }
   }
+}
 
-  # Slew: the driver of each pin over 95% of its limit goes to SLVT. The SDC limit of this session
-  # alone is the margin; the timer takes the tighter of it and the Liberty limit.
-  set_max_transition [expr {0.01 * (100 - $slew_margin_percent) * 320}] [current_design]
-  for {set round 1} {$round <= 3} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
-    set count 0
-    set pins 0
-    foreach line [split $text "\n"] {
-      if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
-      incr pins
-      set pin [get_pins -quiet $pin_name]
-      if {![llength $pin]} {
-        continue
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        incr count [swap_cell [$driver instance] SL]
-      }
+# Slew: the driver of each pin over 95% of its limit goes to SLVT, in each mode, since case analysis
+# picks the arcs whose slews reach a pin. The SDC limit of this session alone is the margin; the timer
+# takes the tighter of it and the Liberty limit.
+set_max_transition [expr {0.01 * (100 - $slew_margin_percent) * 320}] [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set count 0
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
     }
-    progress swap "slew round $round: $pins pins over [expr {100 - $slew_margin_percent}]% of 320 ps at SS, $count drivers to SLVT"
-    if {!$count} {
-      break
+    incr pins
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      continue
     }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      incr count [swap_cell [$driver instance] SL]
+    }
+  }
+  progress swap "slew round $round: $pins pins over [expr {100 - $slew_margin_percent}]% of 320 ps at SS, $count drivers to SLVT"
+  if {!$count} {
+    break
   }
 }
 
