@@ -49,7 +49,8 @@ Stages
        ``flow/eco_route.tcl``
      - ``rpe_eco.odb``
      - Routed parasitics, repair of each mode with them, then the touched
-       nets routed again, or the whole block when that leaves violations
+       nets routed again, or the whole block when the routed database reads
+       back with router violations
    * - ``swap``
      - ``flow/eco_swap.tcl``
      - ``rpe_swap_shift.odb``
@@ -671,9 +672,9 @@ of run e6). From commit 54dfde2 the route stage reads its constraints again
 after each parasitics estimate, and the final stage after it reads the
 extracted parasitics.
 
-The ECO round repairs setup to 8 ps rather than 0 ps, because when
-routing the touched nets does not converge the round routes the whole
-block again after its edits (see ECO round), and the sign-off
+The ECO round repairs setup to 8 ps rather than 0 ps, because when the
+routed database reads back with router violations the round routes the
+whole block again after its edits (see ECO round), and the sign-off
 command's notes on closing (section "asap7, at 20,000 cells and more")
 give slack within 7 ps after such a reroute. In run e7 that did not hold:
 hold repair left setup at +4.4 ps, under the margin, and the reroute lost
@@ -748,28 +749,36 @@ legalizes with every cell that it did not add, resize or move held
 ``LOCKED``, so that only its own cells move, and falls back to legalizing
 with every cell free when no site is found.
 
-The routing session compares each net's pins, with their cells' masters
-and places, with the snapshot that the functional session wrote before it
-changed anything. The wires of every net whose pins differ are destroyed.
+The routing session first checks the wires as they were read back with
+the detailed router's own rules (``drt::check_drc``). When the check flags
+no net, it routes only the touched nets, as below. When it flags any, the
+session routes the whole block again: it destroys every signal and clock
+wire, gives every net new guides by global routing with the route stage's
+settings, and routes in detail with no pass limit, as the route stage does.
+Routing only the touched nets around the flagged wires did not converge in
+runs e5 and e6 (558 violations left), and the route stage's settings routed
+the whole block clean in runs e4 and r5. Otherwise the session compares
+each net's pins, with their cells' masters and places, with the snapshot
+that the functional session wrote before it changed anything. The wires of
+every net whose pins differ, and of every net that the check flags, are
+destroyed. The check is needed because the routed database, read again,
+holds violations that the route stage's router did not report at its end:
+688 on run r5, 463 of them end-of-line keep-outs on M2 to M5 at short jogs
+between stacked vias, and 130 metal spacing. Without the check, the ECO's
+detailed routing started from 500 to 600 such violations on nets that had
+no guides and did not mend them in its first passes (run e5). Run d1
+traced this on windows of the layouts of runs r6 and e7. The check's
+markers follow its own tiling of the die rather than the wires, and the
+touched nets converged on the windows once every net kept the guides of
+the new global routing. That scheme failed on the whole block in run e8:
+the detailed router stopped three times with DRT-1231 on pins of untouched
+nets (1, 4 and 3 pins) after about 50 minutes each, so the session above
+is the one that the flow keeps.
 Global routing then runs on the whole block, which takes about 20 s, and
-every net keeps the guides that it gives. Fill goes in, detailed routing
-runs, and the antennas are checked as in the route stage. The detailed
-router keeps the wires of every net that it does not flag, and mends a spot
-where a touched net's new wire meets an untouched one by moving either. It
-can only move a net that has guides. Up to commit 94eb1f7 the session
-dropped the untouched nets' guides, and runs e5 and e6 stood still at 528
-to 558 violations, most of them shorts and spacing between new hold-buffer
-nets and untouched wires.
-
-Those sessions also ran the router's own check (``drt::check_drc``) on the
-database as read back, and routed the whole block again when it flagged
-any net (1,602 in run e7). Run d1 showed that the check's markers follow
-its own tiling of the die and not the wires. On one window of the route
-stage's layout of run r6, with no edit, moving the tile origin by 0.285 um
-took the markers from 16 to 1, and 689 of the 741 markers of run e7 lay
-within 60 nm of a tile edge. The check is therefore not run, and the
-whole-block reroute that it set off, 81 minutes in run e7, is gone. The
-check also took 35.5 GB of memory on the whole block.
+the guides of every net that was not touched are dropped again, because the
+detailed router routes every net that has guides from scratch, wires or
+not. Fill goes in, the touched nets are routed in detail, and the antennas
+are checked as in the route stage.
 
 The detailed router can stop with DRT-1231 on a pin of a net that was not
 touched and that it found no access point for (``cost_compare.costs[3]_reg/SI``
@@ -779,18 +788,14 @@ keeps each such pin in ``no_access_pins.txt`` in the stage's folder with
 the SHA-256 of the routed database, so that a later run on the same
 database routes those nets from the start.
 
-Detailed routing of the touched nets stops after ``eco_route_iterations``
-passes (8). When violations remain, the session destroys every signal and
-clock wire, gives every net new guides with the route stage's settings and
-routes the whole block in detail with no pass limit, as the route stage
-does. Only if that also leaves violations does the session drop the
-round's edits and copy the route stage's database to ``rpe_eco.odb``
-unchanged, with ``eco_applied 0`` in ``eco.rpt``, so that the final stage
-never reads a layout with router violations. ``eco.rpt`` gives the
-violations that routing the touched nets left (``touched_drc_violations``)
-and whether the whole block was routed again (``whole_block_routed``). The
-session writes the database before extraction and reports the slack on
-fresh parasitics.
+When only the touched nets are routed, detailed routing stops after
+``eco_route_iterations`` passes (8). When violations remain, the session drops the round's edits and copies the
+route stage's database to ``rpe_eco.odb`` unchanged, writes
+``eco_applied 0`` in ``eco.rpt`` and ends, so that the final stage never
+reads a layout with router violations. On run r5 the round stood still at
+558 violations from its fourth pass (run e6), so the final stage of that
+run reads the route stage's layout, without the ECO's hold repair. The session writes the database before
+extraction and reports the slack on fresh parasitics.
 
 Threshold-voltage swaps
 -----------------------

@@ -1,5 +1,8 @@
 # Capelin-RPE ECO routing
 
+# Routes again only the nets whose pins the repair sessions added, resized, moved or reconnected,
+# and keeps the wires of every other net, when the routed database reads back clean under the
+# router's own check; otherwise it routes the whole block again (see below).
 source flow/setup.tcl
 source flow/helpers.tcl
 set out_dir $build_dir/eco
@@ -15,7 +18,40 @@ read_constraints sdc/${design}_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Find the nets whose pins differ from the routed database's
+# Check the wires as read back with the router's own rules. The routed database read again holds
+# violations that the route stage's router did not report at its end (688 on run r5, 463 of them
+# end-of-line keep-outs at short jogs between stacked vias), and a net without guides can't be mended,
+# so the flagged nets are routed again with the touched ones.
+progress eco "checking the routed wires"
+drt::check_drc -output_file $out_dir/drc_start.rpt
+set flagged [dict create]
+set stream [open $out_dir/drc_start.rpt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set flagged $name 1
+      }
+    }
+  }
+}
+close $stream
+set flagged_nets [dict create]
+dict for {name value} $flagged {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: the router's check names net $name, which the database does not hold"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set flagged_nets [$net getName] 1
+  }
+}
+progress eco "the router's check flags [dict size $flagged_nets] signal and clock nets"
+
+# Find the nets whose pins differ from the routed database's, and add the flagged ones
 set routed [dict create]
 set stream [open $out_dir/routed_pins.txt]
 while {[gets $stream line] >= 0} {
@@ -29,18 +65,15 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net] || [dict exists $flagged_nets $name]} {
     lappend touched $net
     dict set touched_names $name 1
   }
 }
 progress eco "[llength $touched] nets touched of [dict size $routed] routed"
 
-# Drop the touched nets' wires and give every net new guides. The untouched nets keep theirs, because
-# the router mends a spot that involves an untouched net (a touched net's new wire blocked by it, or a
-# spot in the route stage's own wires that it flags when it checks them again) only by moving a net
-# that has guides; without them runs e5 and e6 stood still at 528 to 558 violations. The router keeps
-# the wires of every net that it does not flag.
+# Give the touched nets new guides and drop every other net's, because the detailed router routes
+# every net that has guides from scratch, wires or not (run e5's no-edit control)
 proc guide_touched {block touched_names} {
   global signal_layers route_adjustment route_congestion_iterations out_dir
   foreach net [$block getNets] {
@@ -50,10 +83,39 @@ proc guide_touched {block touched_names} {
   }
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
   global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
+  foreach net [$block getNets] {
+    if {![dict exists $touched_names [$net getName]]} {
+      $net clearGuides
+    }
+  }
 }
 
-guide_touched $block $touched_names
-progress eco "global routing with the touched nets unrouted"
+# Route the whole block again when the routed database reads back with router violations. Routing
+# only the touched nets then keeps the flagged wires of their neighbours, and did not converge in
+# runs e5 and e6 (558 violations left after six passes); the route stage's own settings and guides
+# routed the whole block clean in runs e4 and r5. Every signal and clock wire is destroyed and the
+# global router gives every net new guides, as in the route stage.
+set whole_block [expr {[dict size $flagged_nets] > 0}]
+if {$whole_block} {
+  progress eco "the routed database reads back with [dict size $flagged_nets] flagged nets, so the whole block is routed again"
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $net
+    dict set touched_names [$net getName] 1
+  }
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
+  progress eco "global routing of every net"
+} else {
+  guide_touched $block $touched_names
+  progress eco "global routing of the touched nets"
+}
 
 # Fill every gap before detailed routing, so that the router sees the fill
 filler_placement $fill_cells
@@ -95,12 +157,16 @@ if {[file exists $known_file]} {
 for {set attempt 1} {1} {incr attempt} {
   progress eco "detailed routing, attempt $attempt"
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]
+  if {$whole_block} {
+    set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]
+  } else {
+    set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]
+  }
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+  if {$whole_block || $attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
     error "eco: detailed routing stopped: $message"
   }
   set net [pin_net $block $pin_name]
@@ -122,28 +188,6 @@ if {[file exists $out_dir/drc.rpt]} {
   close $stream
 }
 progress eco "detailed routing left $violations violations"
-set touched_violations $violations
-
-# Route the whole block again when routing the touched nets leaves violations, with every signal and
-# clock wire destroyed and new guides for every net, as in the route stage, which routed the whole
-# block clean in runs r5, r6 and e7
-set whole_block 0
-if {$violations > 0} {
-  progress eco "routing the touched nets did not converge, so the whole block is routed again"
-  set whole_block 1
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out_dir/congestion.rpt
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-  set stream [open $out_dir/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  progress eco "routing the whole block left $violations violations"
-}
 
 # Pass the routed database on unchanged when the round's routing did not converge, so that the final
 # stage never reads a layout with router violations (runs e5 and e6 kept 530 to 560)
@@ -152,9 +196,9 @@ if {$violations > 0} {
   file copy -force $build_dir/route/${design}_route.odb $out_dir/${design}_eco.odb
   set figures [open $out_dir/eco.rpt w]
   puts $figures "eco_applied 0"
-  puts $figures "touched_nets [llength $touched]"
-  puts $figures "touched_drc_violations $touched_violations"
   puts $figures "whole_block_routed $whole_block"
+  puts $figures "touched_nets [llength $touched]"
+  puts $figures "flagged_nets [dict size $flagged_nets]"
   puts $figures "drc_violations $violations"
   close $figures
   exit
@@ -180,9 +224,9 @@ dict for {corner tag} $corners {
 progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
 set figures [open $out_dir/eco.rpt w]
 puts $figures "eco_applied 1"
-puts $figures "touched_nets [llength $touched]"
-puts $figures "touched_drc_violations $touched_violations"
 puts $figures "whole_block_routed $whole_block"
+puts $figures "touched_nets [llength $touched]"
+puts $figures "flagged_nets [dict size $flagged_nets]"
 puts $figures "drc_violations $violations"
 puts $figures "antenna_nets $antennas"
 close $figures

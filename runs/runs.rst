@@ -359,3 +359,33 @@ estimated wire parasitics.
      - 0
      - 10,365
      - :doc:`release_1_0`
+   * - d1
+     - 84efc5d (probes on windows of r6 and e7)
+     - router check and ECO routing on windows
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 0 with every guide kept (four windows)
+     - not measured
+     - :doc:`d1_router_check`
+   * - r7
+     - 77d2511
+     - route
+     - +9.7 (global route)
+     - 0
+     - +3.0 (global route)
+     - 0
+     - 0
+     - not measured
+     - :doc:`e8_eco_touched_nets`
+   * - e8
+     - 77d2511
+     - ECO round, stopped by DRT-1231
+     - +10.2 (after repair)
+     - 0
+     - +10.0 (after repair)
+     - 0
+     - not finished
+     - not measured
+     - :doc:`e8_eco_touched_nets`
