@@ -1,15 +1,15 @@
 name,figure,value
 rpe,bench_job_cycles,740
-rpe,cell_area_um2,10365.4
+rpe,cell_area_um2,10356.6
 rpe,core_area_um2,39267.6
 rpe,die_area_um2,40137.2
 rpe,excepted_endpoints,814
 rpe,exceptions,20
-rpe,hold_slack_ns,0.003671
+rpe,hold_slack_ns,0.001979
 rpe,max_delays_ns,10.909
 rpe,period_ns,0.909
-rpe,power_mw,91.5388
-rpe,setup_slack_ns,0.016862
+rpe,power_mw,91.5404
+rpe,setup_slack_ns,0.012382
 rpe,synth_cells,53924
 rpe,timed_endpoints,51425
-rpe,wire_length_um,637932
+rpe,wire_length_um,638849
