@@ -680,7 +680,11 @@ give slack within 7 ps after such a reroute. In run e7 that did not hold:
 hold repair left setup at +4.4 ps, under the margin, and the reroute lost
 a further 9.2 ps (sign-off read -8.0 ps at SS in run s4). The
 threshold-voltage swap stage after the round closes such a remainder
-without new wires (run s5: +16.9 ps).
+without new wires (run s5: +16.9 ps). In run e9 the whole-block reroute
+cost hold instead: the round ended its repair at +10.0 ps of hold in both
+modes and read -12.4 ps at FF after routing again, on six scan paths into
+``SI`` pins, where the new wires and the rerouted clock nets moved the
+arrivals; the swap stage's last resorts took that to +2.0 ps (run w2).
 
 Repair after routing keeps 5% below the slew limit, because on the first
 routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
@@ -827,6 +831,24 @@ constraints after the parasitics.
   read one such path at -0.003 ps where the flow read more than 3 ps (run
   s4). Those paths' cells, the port's input and hold buffers, serve them
   alone.
+- Last resorts, for what the rules above leave (added at commit 24f7442,
+  run w2 on the ECO database of run e9). A scan register that drives a
+  pin over the slew margin goes to SLVT, for a stronger output, when its
+  output keeps 23 ps of hold slack (the floor and 20 ps). Where a hold
+  round changes no cell, the launching registers of the paths under the
+  floor go to RVT, for a later clock-to-output, when each of their timed
+  pins keeps 28 ps of setup slack. Where that changes nothing either, the
+  clock buffer that drives a capturing register alone goes to SLVT, so
+  that this one register's clock comes earlier; the register must keep
+  28 ps of setup at its inputs and 23 ps of hold at its outputs, and no
+  other register's clock moves. The three flavours of ``SDFHx1`` differ
+  at the clock pin by 0.04 fF at most in the FF views (0.52 fF RVT, 0.54
+  LVT, 0.56 SLVT), so a register swap moves no clock arrival by more than
+  a fraction of a picosecond; the session's closing timing and sign-off
+  read the result. These swaps are never undone by the hold rounds.
+- The hold rounds take the cells of each timing query before the next
+  one, since a query frees the paths of the one before; the shift session
+  of run w2's first try crashed (signal 11) on freed paths.
 
 Each session reads its constraints again before its closing figures,
 because in one trial the timer's incremental update after RVT swaps read

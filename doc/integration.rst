@@ -49,8 +49,8 @@ database, its DEF and its SPEF (``build/rpe/final/``).
 
 The abstract and both Liberty views are committed as ``views/rpe.lef``,
 ``views/rpe_SS.lib`` and ``views/rpe_FF.lib``, made by ``make views`` at
-commit f624f12 from the layout of run e7 with the swaps of run w1 (sign-off
-run s5, which passed its ``rebuilt`` check). Sign-off compares each of
+commit 24f7442 from the layout of ECO round e9 with the swaps of run w2
+(sign-off run s6, which passed its ``rebuilt`` check). Sign-off compares each of
 them with the file that ``make views`` builds, so a committed view that no
 longer matches the layout fails sign-off. The GDS, netlist, SPEF and SDC
 are not committed, and you rebuild them with ``make views``.
@@ -90,10 +90,10 @@ the block's sign-off:
   from a model counts from the latest arrival instead of the earliest, and
   is optimistic by the spread between the two.
 
-On the final layout of run s5 (``tests/views/run.sh``), the model's
-input setup slack exceeded the sign-off slack by up to 61.3 ps at SS and
-36.4 ps at FF (``fill_valid``), and the single clock-to-output arc
-overstated output hold by up to 133.9 ps at SS and 65.2 ps at FF
+On the final layout of run s6 (``tests/views/run.sh``), the model's
+input setup slack exceeded the sign-off slack by up to 58.7 ps at SS and
+35.5 ps at FF (``fill_valid``), and the single clock-to-output arc
+overstated output hold by up to 123.9 ps at SS and 55.4 ps at FF
 (``job_ready``). ``make check-views`` prints both figures for the views
 at hand, on its lines that begin with ``views: note``.
 
@@ -115,7 +115,7 @@ corner. Balance the chip's tree so that the registers on the far side of
 each core port are clocked at the arrival at the ``core_clk`` pin plus
 this mean.
 
-.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off run s5
+.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off run s6
    :header-rows: 1
 
    * - Corner
@@ -124,30 +124,30 @@ this mean.
      - Its arrival
      - Distance
    * - SS
-     - 348.4
+     - 349.0
      - ``intake.staging[254]_reg``
-     - 319.1
-     - 29.3
+     - 322.3
+     - 26.7
    * - TT
-     - 263.8
-     - ``intake.staging[254]_reg``
-     - 241.1
-     - 22.7
-   * - FF
-     - 216.9
+     - 264.2
      - ``intake.staging[245]_reg``
-     - 197.6
-     - 19.4
+     - 243.0
+     - 21.2
+   * - FF
+     - 217.3
+     - ``intake.staging[24]_reg``
+     - 238.6
+     - 21.3
 
 The models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 ``core_clk`` and ``ring_clk``. These are not the mean that the budgets
 count from, so do not balance to them.
 
 Across every register and macro clock pin, gated branches included, the
-trees of the layout of run s5 span these arrivals (``tests/metrics/run.sh``
+trees of the layout of run s6 span these arrivals (``tests/metrics/run.sh``
 on its final database):
 
-.. list-table:: Whole-tree arrival, ps, layout of run s5
+.. list-table:: Whole-tree arrival, ps, layout of run s6
    :header-rows: 1
 
    * - Clock
@@ -156,20 +156,20 @@ on its final database):
      - Latest
    * - ``core_clk``
      - SS
-     - 196.3
-     - 420.9
+     - 196.2
+     - 421.8
    * - ``core_clk``
      - FF
-     - 125.8
-     - 294.1
+     - 127.2
+     - 257.2
    * - ``ring_clk``
      - SS
-     - 134.0
-     - 304.1
+     - 132.6
+     - 302.0
    * - ``ring_clk``
      - FF
-     - 86.5
-     - 193.6
+     - 85.1
+     - 191.6
 
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its port
 budgets also count from the mean arrival at the ring's port registers, but
@@ -420,7 +420,7 @@ the bench's own, the same on the RTL and on every netlist of it.
      - As idle
      - 18,000
 
-.. list-table:: Power at TT, mW, layout of sign-off run s5
+.. list-table:: Power at TT, mW, layout of sign-off run s6
    :header-rows: 1
 
    * - Load
@@ -433,20 +433,20 @@ the bench's own, the same on the RTL and on every netlist of it.
      - Share of full load
    * - Full load
      - 11.25
-     - 11.67
+     - 11.68
      - 12.13
      - 24.72
      - 0.10
-     - 35.05
+     - 35.06
      - 100.00%
    * - Partial load
      - 4.46
      - 2.99
-     - 4.26
+     - 4.25
      - 8.42
      - 0.10
      - 11.71
-     - 33.42%
+     - 33.40%
    * - Idle
      - 2.24
      - 0.18
@@ -454,7 +454,7 @@ the bench's own, the same on the RTL and on every netlist of it.
      - 1.03
      - 0.13
      - 3.95
-     - 11.28%
+     - 11.26%
    * - Idle, buses still
      - 2.24
      - 0.18
@@ -462,22 +462,22 @@ the bench's own, the same on the RTL and on every netlist of it.
      - 1.03
      - 0.13
      - 2.50
-     - 7.14%
+     - 7.13%
 
 The figures come from ``tests/power/run.sh --groups --spef
 build/rpe/final/rpe_final.spef build/rpe/final/rpe_final.odb`` on the final
-database of sign-off run s5 (layout built at commit f624f12), which took
-4,512 s. Standard-cell power is the sum of the clock, register and
+database of sign-off run s6 (layout built at commit 24f7442), which took
+2,643 s. Standard-cell power is the sum of the clock, register and
 combinational groups, and the leakage column is the part of it that the
 timer reports as leakage. The specification limits idle standard-cell power
 to 14% of full load and partial-load power to 48%. On this layout idle is
-11.28% and partial load 33.42%, so both limits are met. The largest idle
+11.26% and partial load 33.40%, so both limits are met. The largest idle
 parts are the ungated tree's balancing buffers (``clock_pad*``, 542 cells,
-1.57 mW, 39.7% of idle with the buses still) and the fill ports' hold
-buffers (0.91 mW).
+1.57 mW, 39.8% of idle with the buses still) and the fill ports' hold
+buffers (0.92 mW).
 
 The macros have a typical view only, so the macro column is an estimate.
-Sign-off run s5 reported 91.5 mW for the workload at TT, of which 60.6 mW
+Sign-off run s6 reported 91.5 mW for the workload at TT, of which 60.6 mW
 in the macros and 10.1 mW in the clock network, from its own simulation of
 the workload on the final netlist.
 
@@ -558,19 +558,19 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - Run
    * - Bumps at 50 um
      - 1.29%
-     - 1.36%
-     - s5
+     - 1.34%
+     - s6
    * - Bumps at 55 um
      - 2.05%
-     - 1.58%
-     - s5
+     - 1.59%
+     - s6
    * - M9 straps (block alone)
-     - 0.81%
-     - 0.73%
-     - s5
+     - 0.80%
+     - 0.74%
+     - s6
 
-On the layout of sign-off run s5 the block's own share, fed over the
-straps, is at most 0.81%, within its 1.5%. The chip grid's share, the
-difference between the bump runs and the strap run, is at most 0.63% at
-the nominal pitch (VSS) and 1.24% at the widest (VDD), within its 1.5%.
+On the layout of sign-off run s6 the block's own share, fed over the
+straps, is at most 0.80%, within its 1.5%. The chip grid's share, the
+difference between the bump runs and the strap run, is at most 0.60% at
+the nominal pitch (VSS) and 1.25% at the widest (VDD), within its 1.5%.
 The whole path stays at most 2.05%, against the 3% limit.

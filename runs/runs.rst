@@ -389,3 +389,43 @@ estimated wire parasitics.
      - not finished
      - not measured
      - :doc:`e8_eco_touched_nets`
+   * - e9
+     - 5dc8633
+     - ECO round, whole block routed again
+     - +20.3
+     - 0
+     - -12.4
+     - 0
+     - 0
+     - not measured
+     - :doc:`e9_eco_whole_block`
+   * - w2
+     - 24f7442 (tries w2a and w2b at earlier states of it)
+     - threshold-voltage swaps, final, GDS, views
+     - +10.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,357
+     - :doc:`e9_eco_whole_block`
+   * - s6
+     - 24f7442 (figures recorded at 60b631b)
+     - whole sign-off, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +2.0
+     - 0
+     - 0, DRC and LVS pass
+     - 10,357
+     - :doc:`s6_signoff`
+   * - release 1.1
+     - 60b631b (layout of s6)
+     - release run, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +2.0
+     - 0
+     - 0, DRC and LVS pass
+     - 10,357
+     - :doc:`release_1_1`
