@@ -191,21 +191,30 @@ bumps: $(PDN_DB)
 	RPE_BUMP_DB=$(PDN_DB) RPE_BUMP_PITCH=55 $(OPENROAD) -no_init -exit flow/bumps.tcl | grep "^bumps:"
 
 # Full sign-off, recorded in runs/signoff.csv, the static drop at the widest bump pitch and over the
-# straps alone (the block's own share), and the project's own checks on the final layout. Every step
-# runs, so that one failure does not hide the others' figures, and the target fails if any did.
+# straps alone (the block's own share), and the project's own checks on the final layout. The steps run
+# in four groups side by side (the full run, the power script, the two drop runs, the other scripts),
+# each step with its log in build/signoff/logs. Every step runs, so that one failure does not hide the
+# others' figures, and the target fails if any did.
+SIGNOFF_LOGS := build/signoff/logs
 signoff: $(FINAL_GDS) $(VIEWS)
-	@failed=""; \
-	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
-	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff/full; \
-	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=bumps55 --only ir --out build/signoff/ir-wide; \
-	run $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=straps --only ir --out build/signoff/ir-straps; \
-	run tests/scan/run.sh $(FINAL_DB) $(BUILD)/place/scan_chains.txt; \
-	run tests/xcheck/run.sh; \
-	run tests/xcheck/run.sh --netlist $(FINAL_DB); \
-	run tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
-	run tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
-	run tests/views/run.sh --out build/checks/views $(VIEW_DIR); \
-	if [ -n "$$failed" ]; then echo -e "signoff: failed:$$failed"; exit 1; fi
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	run() { local log=$(SIGNOFF_LOGS)/$$1.log; shift; echo "signoff: $$* (log $$log)"; \
+	  if "$$@" > $$log 2>&1; then echo "signoff: done: $$*"; \
+	  else echo "signoff: failed with $$?: $$*"; echo "  $$*" >> $(SIGNOFF_LOGS)/failed; fi; }; \
+	run full $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --record --out build/signoff/full & \
+	run power tests/power/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB) & \
+	{ run ir-wide $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=bumps55 --only ir --out build/signoff/ir-wide; \
+	  run ir-straps $(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -D feed=straps --only ir --out build/signoff/ir-straps; } & \
+	{ run scan tests/scan/run.sh $(FINAL_DB) $(BUILD)/place/scan_chains.txt; \
+	  run xcheck-rtl tests/xcheck/run.sh; \
+	  run xcheck-netlist tests/xcheck/run.sh --netlist $(FINAL_DB); \
+	  run metrics tests/metrics/run.sh --spef $(BUILD)/final/$(DESIGN)_final.spef $(FINAL_DB); \
+	  run views tests/views/run.sh --out build/checks/views $(VIEW_DIR); } & \
+	wait; \
+	for step in full ir-wide ir-straps scan xcheck-rtl xcheck-netlist metrics power views; do \
+	  echo "signoff: --- $$step, last lines"; tail -n 4 $(SIGNOFF_LOGS)/$$step.log; done; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed:"; cat $(SIGNOFF_LOGS)/failed; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PLACE_DB)

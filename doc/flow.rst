@@ -926,8 +926,13 @@ Sign-off
      - ``build/checks/``
      - Layout metrics and power ratios on the final database and SPEF
 
-The project's own scripts are described in the verification document,
-section Own checks. The whole target takes hours and is not run in CI.
+The steps run in four groups side by side: the full run, the power script
+(the longest of the scripts), the two drop runs one after the other, and
+the remaining scripts one after the other. Each step writes its log to
+``build/signoff/logs``, every step runs even when another fails, and the
+target fails when any step did, naming it. The project's own scripts are
+described in the verification document, section Own checks. The whole
+target takes hours and is not run in CI.
 
 Checks in CI
 ------------
