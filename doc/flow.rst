@@ -777,7 +777,11 @@ touched nets converged on the windows once every net kept the guides of
 the new global routing. That scheme failed on the whole block in run e8:
 the detailed router stopped three times with DRT-1231 on pins of untouched
 nets (1, 4 and 3 pins) after about 50 minutes each, so the session above
-is the one that the flow keeps.
+is the one that the flow keeps. The aim of an ECO round that routes only
+its touched nets and so keeps the timing of every other net is not met
+after these four attempts (runs e5 to e8): the whole-block reroute cost
+22 ps of hold at FF in run e9 and again in run m1 (+10.0 to -12.4 ps), which
+the swap stage wins back to +2.0 ps.
 Global routing then runs on the whole block, which takes about 20 s, and
 the guides of every net that was not touched are dropped again, because the
 detailed router routes every net that has guides from scratch, wires or
@@ -932,7 +936,9 @@ the remaining scripts one after the other. Each step writes its log to
 ``build/signoff/logs``, every step runs even when another fails, and the
 target fails when any step did, naming it. The project's own scripts are
 described in the verification document, section Own checks. The whole
-target takes hours and is not run in CI.
+target takes hours and is not run in CI: in run m1, from an empty build
+folder on 8 threads, the flow took 3 hours 31 minutes and the sign-off
+steps 48 minutes.
 
 Checks in CI
 ------------

@@ -429,3 +429,13 @@ estimated wire parasitics.
      - 0, DRC and LVS pass
      - 10,357
      - :doc:`release_1_1`
+   * - m1
+     - 52856d3
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +2.0
+     - 0
+     - 0, DRC and LVS pass
+     - 10,357
+     - :doc:`m1_clean_build`
