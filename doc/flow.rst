@@ -686,6 +686,26 @@ modes and read -12.4 ps at FF after routing again, on six scan paths into
 ``SI`` pins, where the new wires and the rerouted clock nets moved the
 arrivals; the swap stage's last resorts took that to +2.0 ps (run w2).
 
+The hold margin is checked in the same way, one mode at a time.
+``flow/hold_margin.py`` times each stage's database on hold paths
+through ``flow/compare_slack.tcl``, with the mode's constraints as the flow
+reads them, and joins the result with sign-off's hold slack at FF in that
+mode by endpoint pin::
+
+   python3 flow/hold_margin.py --mode func --signoff SIGNOFF_FOLDER/timing/func/FF \
+      --stage clock build/rpe/clock/rpe_clock.odb placement \
+      --stage route build/rpe/route/rpe_route.odb global --out OUT
+
+For scan shift, give ``--mode shift`` and the folder ``timing/shift/FF``.
+The script takes the flow's slack less sign-off's over every endpoint that
+both time, and again over the near endpoints, whose flow slack is at most
+40 ps, because hold repair leaves its endpoints close to its margin. The
+hold margin that it reports is the worst near endpoint's figure, rounded
+up. Sign-off reads the shift constraints with ``scan_en`` held at 1, so it
+times far fewer endpoints in that mode than the flow does, and only those
+are compared. The figures will come from the comparison on the release
+layout.
+
 Repair after routing keeps 5% below the slew limit, because on the first
 routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
 repair had met.

@@ -64,6 +64,11 @@ if {[llength $root_gates] != 2} {
   error "clock: expected two root gates on core_clk, found [llength $root_gates]"
 }
 
+# Size the root gates, which drive the trunks of both trees
+foreach gate $root_gates {
+  $gate swapMaster [[ord::get_db] findMaster $clock_root_gate_cell]
+}
+
 # Place the root gates beside the clock pin. The tree builder balances every sink of a net through
 # the centre of its H-tree, so a gate left among the sinks pays the whole root tree before its own.
 set pin_box [$clock_port getBBox]
@@ -173,7 +178,14 @@ foreach inst [$block getInsts] {
 # because its delay buffers lengthened every branch to the deepest one. The branches are
 # balanced below instead, one gate or leaf net at a time.
 progress clock "tree synthesis"
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay
+set cluster_options {}
+if {!$clock_dummy_loads} {
+  lappend cluster_options -dont_use_dummy_load
+}
+if {$clock_sink_cluster_size} {
+  lappend cluster_options -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter_um
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay {*}$cluster_options
 
 # Hang the root gates on the clock port net, ahead of the root tree, and remove the tree
 # buffers that fed them alone
@@ -189,6 +201,136 @@ foreach gate $root_gates {
     odb::dbNet_destroy $leaf_net
     set leaf_net $upstream
   }
+}
+
+# Collapse the tree below each leaf gate to two buffer levels: the buffer at the gate drives every
+# buffer that clocks registers. The tree builder splits each branch in two at every level, so the
+# registers of a 240-register gate sat three buffers below it, each stage about 33 ps at SS (run m1).
+proc flatten_gate_tree {block gate master} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    return 0
+  }
+  set root [lindex $loads 0]
+  set root_net [[$root findITerm Y] getNet]
+  set leaves {}
+  set middles {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      set buffers_only 1
+      foreach load [$below getITerms] {
+        if {![$load isOutputSignal] && ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+          set buffers_only 0
+        }
+      }
+      if {$buffers_only} {
+        lappend middles $inst
+        lappend nets $below
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  if {![llength $middles]} {
+    return 0
+  }
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    if {[$input getNet] ne $root_net} {
+      $input disconnect
+      $input connect $root_net
+    }
+  }
+  foreach middle $middles {
+    set net [[$middle findITerm Y] getNet]
+    odb::dbInst_destroy $middle
+    odb::dbNet_destroy $net
+  }
+  $root swapMaster $master
+  return [llength $middles]
+}
+if {$clock_gate_tree_flat} {
+  set flat_master [[ord::get_db] findMaster $clock_gate_root_buffer]
+  set flattened 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && $inst ni $root_gates} {
+      set count [flatten_gate_tree $block $inst $flat_master]
+      if {$count} {
+        incr flattened
+        incr removed $count
+      }
+    }
+  }
+  progress clock "gate trees: $flattened flattened to two levels, $removed middle buffers removed"
+}
+
+# Insert repeaters at every reach on the wire from a point, given in dbu, to a load terminal, each on
+# the straight line between them, and return how many
+proc repeat_to {block source_x source_y load reach master prefix} {
+  global repeater_count
+  set box [$load getBBox]
+  set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set count [expr {int(ceil(double(abs($load_x - $source_x) + abs($load_y - $source_y)) / $reach)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {double($i) / ($count + 1)}]
+    incr repeater_count
+    set repeater [odb::dbInst_create $block $master "${prefix}_$repeater_count"]
+    set driven [odb::dbNet_create $block "${prefix}_net_$repeater_count"]
+    $driven setSigType CLOCK
+    [$repeater findITerm A] connect [$load getNet]
+    $load disconnect
+    $load connect $driven
+    [$repeater findITerm Y] connect $driven
+    $repeater setLocation [expr {int($source_x + $fraction * ($load_x - $source_x))}] [expr {int($source_y + $fraction * ($load_y - $source_y))}]
+    $repeater setPlacementStatus PLACED
+  }
+  return $count
+}
+set repeater_count 0
+
+# Put the root gates back beside the clock pin, since the tree builder moves every clock gate to the
+# centre of the net that it drives. It took them 100 um up the die, and the port's wire to them and
+# to the root of the ungated tree then cost 106 to 130 ps at SS (run m1).
+if {$clock_trunk_reach_um > 0} {
+set offset -2000
+foreach gate $root_gates {
+  $gate setLocation [expr {$pin_x + $offset}] [$core yMin]
+  incr offset 2000
+}
+
+# Repeat the trunk wires from the clock pin and from the root gates to the loads beyond the reach
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+set trunk_reach [expr {int($clock_trunk_reach_um * 1000)}]
+set sources [list [list $root_net $pin_x [$core yMin]]]
+foreach gate $root_gates {
+  lassign [$gate getOrigin] x y
+  lappend sources [list [[$gate findITerm GCLK] getNet] $x $y]
+}
+set trunk_repeaters 0
+foreach source $sources {
+  lassign $source net x y
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [$load getInst] ni $root_gates} {
+      incr trunk_repeaters [repeat_to $block $x $y $load $trunk_reach $trunk_master clock_trunk]
+    }
+  }
+}
+progress clock "trunk: [llength $sources] nets from the clock pin and the root gates, $trunk_repeaters repeaters, reach $clock_trunk_reach_um um"
 }
 
 # Buffer the long clock wires that the new root connections left
@@ -390,6 +532,50 @@ proc root_enable_flops {root_gates} {
   return $found
 }
 
+# Return the cells on the clock path from the port to a pin, as counts of tree buffers, clock gates
+# and pad buffers
+proc clock_stages {block pin_name} {
+  set buffers 0
+  set gates 0
+  set pads 0
+  set net [[find_iterm $block $pin_name] getNet]
+  set driver [net_driver $net]
+  while {$driver ne "NULL"} {
+    if {[is_clock_gate $driver]} {
+      incr gates
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      if {[string match clock_pad* [$driver getName]]} {
+        incr pads
+      } else {
+        incr buffers
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set driver [net_driver $net]
+  }
+  return [list $buffers $gates $pads]
+}
+
+# Write the latency of every register group and macro, with the cells and the distance from the
+# clock pin to the group's first sink
+proc report_groups {file groups target} {
+  global block pin_x
+  set pin_y [[$block getCoreArea] yMin]
+  set stream [open $file w]
+  puts $stream [format "%-8s %-50s %6s %8s %8s %7s %5s %4s %11s" kind anchor sinks mean_ps short_ps buffers gates pads distance_um]
+  foreach group [lsort -real -index 3 $groups] {
+    lassign $group kind anchor pins mean
+    set name [expr {$kind eq "macro" ? [[$anchor getInst] getName] : [$anchor getName]}]
+    set first [lindex $pins 0]
+    lassign [clock_stages $block $first] buffers gates pads
+    lassign [[[find_iterm $block $first] getInst] getOrigin] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    puts $stream [format "%-8s %-50s %6d %8.1f %8.1f %7d %5d %4d %11.1f" $kind $name [llength $pins] $mean [expr {$target - $mean}] $buffers $gates $pads $distance]
+  }
+  close $stream
+}
+
 # Pad every early branch to the target latency, in two passes: the second corrects the first with
 # the delay per buffer that the first gave. The root gates' enable flops are left early, because
 # their enables are timed against the root gates' early clock.
@@ -415,6 +601,7 @@ foreach pass {1 2} {
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {int($clock_latency_percentile * [llength $arrivals])}]]
     progress clock "latency target [format %.1f $target] ps at the slow corner, percentile [format %.0f [expr {100 * $clock_latency_percentile}]] of the registers"
+    report_groups $out_dir/latency_groups_tree.rpt $groups $target
   }
   set padded 0
   set added 0
@@ -570,12 +757,35 @@ for {set round 0} {$round < 4} {incr round} {
 }
 estimate_parasitics -placement
 
+# Buffer the wire from each macro's hanging buffer to its clock pin at every reach. Left as one
+# wire, it read 180 ps at FF in the placement estimate and 35 ps less after routing (run r5), so
+# the macro inputs got hold buffers for a skew that the routed layout did not have.
+set repeater_master [[ord::get_db] findMaster $clock_leaf_cell]
+set macro_reach [expr {int($clock_macro_reach_um * 1000)}]
+set macro_repeaters 0
+set anchors {}
+foreach entry $macro_anchors {
+  lassign $entry pin driver
+  lassign [$driver getOrigin] x y
+  set count [repeat_to $block $x $y $pin $macro_reach $repeater_master clock_macro]
+  if {$count} {
+    set driver [net_driver [$pin getNet]]
+  }
+  incr macro_repeaters $count
+  lappend anchors [list $pin $driver]
+}
+set macro_anchors $anchors
+estimate_parasitics -placement
+progress clock "macros: $macro_repeaters repeaters on the wires to the macro clock pins, reach $clock_macro_reach_um um"
+
 # Pad the macros one buffer a round, stepping back from each pin towards the net that it hangs on
 set macro_pads 0
 set chains {}
 foreach entry $macro_anchors {
   lassign $entry pin driver
-  lassign [[$pin getInst] getOrigin] x y
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend chains [list $pin $driver [list $pin] $x $y]
 }
 for {set round 0} {$round < $clock_pad_limit} {incr round} {
@@ -734,16 +944,6 @@ foreach name $port_regs {
 progress clock "port registers: $port_count at mean [format %.1f $port_mean] ps, farthest [format %.1f $port_spread] ps ($port_worst)"
 
 # Report the latency of every register group and macro before timing repair
-proc report_groups {file groups target} {
-  set stream [open $file w]
-  puts $stream [format "%-8s %-60s %6s %8s %8s" kind anchor sinks mean_ps short_ps]
-  foreach group [lsort -real -index 3 $groups] {
-    lassign $group kind anchor pins mean
-    set name [expr {$kind eq "macro" ? [[$anchor getInst] getName] : [$anchor getName]}]
-    puts $stream [format "%-8s %-60s %6d %8.1f %8.1f" $kind $name [llength $pins] $mean [expr {$target - $mean}]]
-  }
-  close $stream
-}
 set groups [sink_groups [core_sinks $block $root_gates $macro_anchors]]
 report_groups $out_dir/latency_groups.rpt $groups $target
 set means [lsort -real [lmap group $groups {lindex $group 3}]]
@@ -761,9 +961,16 @@ report_clock_skew -digits 1 > $out_dir/skew_before_repair.rpt
 report_clock_latency -digits 1 >> $out_dir/skew_before_repair.rpt
 progress clock "before repair: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
+# Save the tree before timing repair
+write_db $out_dir/${design}_clock_tree.odb
+if {[info exists ::env(RPE_CLOCK_TREE_ONLY)]} {
+  exit
+}
+
 # Repair functional setup at the slow corner and hold at the fast corner
 progress clock "timing repair"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_hold_at_pins hold_delay $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] $setup_margin_ps {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 progress clock "after functional repair: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 

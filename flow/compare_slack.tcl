@@ -1,4 +1,4 @@
-# Capelin-RPE endpoint setup slack
+# Capelin-RPE endpoint slack
 
 source flow/setup.tcl
 source flow/helpers.tcl
@@ -18,6 +18,32 @@ if {$parasitics ni {placement global extract} && ![file exists $parasitics]} {
   error "slack: RPE_SLACK_PARASITICS is neither placement, global, extract nor a SPEF file: $parasitics"
 }
 
+# Pick setup or hold and the mode
+set path_delay max
+if {[info exists ::env(RPE_SLACK_PATH)]} {
+  set path_delay $::env(RPE_SLACK_PATH)
+}
+if {$path_delay ni {max min}} {
+  error "slack: RPE_SLACK_PATH is neither max nor min: $path_delay"
+}
+set mode func
+if {[info exists ::env(RPE_SLACK_MODE)]} {
+  set mode $::env(RPE_SLACK_MODE)
+}
+if {$mode ni {func shift}} {
+  error "slack: RPE_SLACK_MODE is neither func nor shift: $mode"
+}
+
+# Read the mode's constraints. Shift mode frees scan_en after each read, as the clock stage and the
+# ECO round do, so that the scan paths are timed through every clock gate.
+proc read_mode_constraints {} {
+  global design mode
+  read_constraints sdc/${design}_${mode}.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # Read the database with both corners
 progress slack "reading $database"
 read_libraries $clock_vts $corners
@@ -35,17 +61,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 switch $parasitics {
   placement {
     set_wire_rc -clock -layer $clock_wire_layer
-    read_constraints sdc/${design}_func.sdc
+    read_mode_constraints
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set ::clock_tree_built 1
-    read_constraints sdc/${design}_func.sdc
+    read_mode_constraints
     estimate_parasitics -placement
   }
   global {
     # Route globally again as the route stage did, since the database keeps only the detailed wires
     set ::clock_tree_built 1
-    read_constraints sdc/${design}_func.sdc
+    read_mode_constraints
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -congestion_iterations $route_congestion_iterations
     estimate_parasitics -global_routing
@@ -61,14 +87,14 @@ switch $parasitics {
       read_spef -corner $corner $spef
     }
     set ::clock_tree_built 1
-    read_constraints sdc/${design}_func.sdc
+    read_mode_constraints
   }
 }
-progress slack "parasitics: $parasitics"
+progress slack "parasitics: $parasitics, mode $mode, $path_delay paths"
 
-# Write the worst setup slack of every endpoint over its path groups, in ps
+# Write the worst slack of every endpoint over its path groups, in ps
 set worst [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 10000000 -endpoint_path_count 1] {
   set name [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
   set slack [get_property $path_end slack]
   if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
@@ -83,4 +109,4 @@ dict for {name slack} $worst {
   puts $stream [format "%s\t%.2f" $name $slack]
 }
 close $stream
-progress slack "[dict size $worst] endpoints, worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, written to $out_file"
+progress slack "[dict size $worst] endpoints, worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]] ps, written to $out_file"

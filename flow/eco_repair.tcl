@@ -82,26 +82,12 @@ if {$mode eq "func"} {
   read_constraints sdc/${design}_${mode}.sdc
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 }
+repair_hold_at_pins eco_hold $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] $eco_setup_margin_ps {}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
-# Mend the hold endpoints that repair leaves (RSZ-0064) with delay buffers right ahead of the pin
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    break
-  }
-  foreach path_end $ends {
-    set pin [get_property $path_end endpoint]
-    set slack [sta::time_sta_ui [get_property $path_end slack]]
-    set count [expr {int(ceil((-$slack + $hold_margin_ps) / $shift_hold_step_ps))}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $shift_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
-      incr mended
-    }
-  }
-}
-progress eco "$mode: $mended delay buffers ahead of leftover hold pins"
+# Mend the pins that repair leaves (RSZ-0064) with runs that setup does not limit
+set mended [repair_hold_at_pins eco_hold $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] -1000 {}]
+progress eco "$mode: $mended delay cells ahead of leftover hold pins"
 
 # Legalize the new and resized cells with every other cell locked. Where that finds no site, as
 # beside the ports on run e1 (DPL-0036), legalize again with every cell free.

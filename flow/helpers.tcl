@@ -153,3 +153,106 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+# Return the delay cells whose delays at the fast corner, longest first, sum to between a low and a
+# high bound with as few cells as the bounds allow; one short cell when no sum reaches the low bound
+proc delay_run {low high} {
+  global hold_delay_cells
+  set fewest [expr {max(1, int(ceil($low / [lindex $hold_delay_cells 1])))}]
+  for {set count $fewest} {$count <= $fewest + 2} {incr count} {
+    set cells {}
+    set total 0.0
+    for {set i 0} {$i < $count} {incr i} {
+      set left [expr {$count - $i - 1}]
+      foreach {cell fast slow} $hold_delay_cells {
+        set shortest [lindex $hold_delay_cells end-1]
+        if {$total + $fast + $left * $shortest <= $high} {
+          break
+        }
+      }
+      lappend cells $cell
+      set total [expr {$total + $fast}]
+    }
+    if {$total >= $low && $total <= $high} {
+      return $cells
+    }
+  }
+  return [list [lindex $hold_delay_cells end-2]]
+}
+
+# Return the delay of a list of delay cells at one corner (fast or slow), in ps
+proc run_delay {cells corner} {
+  global hold_delay_cells
+  set total 0.0
+  foreach cell $cells {
+    set index [lsearch -exact $hold_delay_cells $cell]
+    set total [expr {$total + [lindex $hold_delay_cells [expr {$index + ($corner eq "fast" ? 1 : 2)}]]}]
+  }
+  return $total
+}
+
+# Return the data input pins of the registers, clock gates and macros, as timer pin names
+proc register_data_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Repair hold with a run of delay cells right ahead of each failing register pin, so that every
+# cell of a run delays only that pin's paths, a core input's run stands after the gate that masks it
+# with its valid, and no path gets runs at two points. Each run aims at a slack between the low and
+# the high margin, with the parasitics refreshed by a script after each round. A run is cut to what
+# the pin's setup slack at the slow corner covers beyond the setup margin, and the hold that it
+# leaves goes to the resizer's repair after this.
+proc repair_hold_at_pins {prefix low_margin high_margin setup_margin refresh} {
+  set block [ord::get_db_block]
+  set names [register_data_pins]
+  set inserted 0
+  set cut 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set runs {}
+    foreach name $names {
+      set pin [get_pins $name]
+      set slack [get_property $pin slack_min]
+      if {$slack eq "INF" || $slack >= $low_margin} {
+        continue
+      }
+      set cells [delay_run [expr {$low_margin - $slack}] [expr {$high_margin - $slack}]]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF"} {
+        while {[llength $cells] && [run_delay $cells slow] > $setup - $setup_margin} {
+          set cells [lrange $cells 0 end-1]
+          incr cut
+        }
+      }
+      if {[llength $cells]} {
+        lappend runs [list $name $cells]
+      }
+    }
+    if {![llength $runs]} {
+      break
+    }
+    foreach run $runs {
+      lassign $run name cells
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      lassign [$inst getOrigin] x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location -buffer_name $prefix -net_name ${prefix}_net
+        incr inserted
+      }
+    }
+    eval $refresh
+    progress hold "round $round: runs on [llength $runs] pins, $inserted delay cells so far, $cut cut for setup"
+  }
+  return $inserted
+}

@@ -39,6 +39,7 @@ progress route "after global routing: [timing_summary]"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_hold_at_pins hold_delay $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] $setup_margin_ps {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

@@ -113,10 +113,20 @@ set lane_density_limit 0.60
 # Clock tree
 set clock_vts {LVT}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_gate_cell ICGx1_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set setup_margin_ps 15
 set hold_margin_ps 10
+# Hold runs end with slack between the hold margin and this much more, one step of the delay cells
+set hold_margin_step_ps 6
+# Delay cells for hold runs, each with its delay in ps at FF and SS (0.72 fF load, 20 ps input slew)
+set hold_delay_cells {
+  HB4xp67_ASAP7_75t_L 31.6 56.1
+  HB3xp67_ASAP7_75t_L 24.5 43.6
+  HB2xp67_ASAP7_75t_L 18.2 32.3
+  HB1xp67_ASAP7_75t_L 12.5 22.1
+}
 # The ECO round's detailed routing stops after this many passes; the route stage converged by its
 # seventh (run r5), and the ECO rounds that did not converge stood still from their third
 set eco_route_iterations 8
@@ -124,7 +134,7 @@ set eco_route_iterations 8
 # read 12 pins 1% over the limit that the flow's repair had met (run s1)
 set slew_margin_percent 5
 set hold_buffer_percent 40
-set clock_pad_cell BUFx4_ASAP7_75t_L
+set clock_pad_cell BUFx2_ASAP7_75t_L
 set clock_pad_tolerance_ps 8
 set clock_pad_step_ps 28
 set clock_pad_limit 16
@@ -132,9 +142,21 @@ set clock_latency_percentile 0.90
 set clock_gate_split 250
 # Tree sinks farther than the reach from their branch buffer get a buffer of their own
 set clock_leaf_cell BUFx8_ASAP7_75t_L
+# Repeaters on the trunk wires from the clock pin and the root gates, at most this far apart
+set clock_trunk_reach_um 0
+# Sinks a cluster of the tree builder's last level, and the cluster's diameter (0: the tool's own)
+set clock_sink_cluster_size 0
+# Dummy loads that the tree builder adds to balance its branches
+set clock_dummy_loads 0
+# Trees below the leaf gates collapsed to two buffer levels, with this buffer at the gate
+set clock_gate_tree_flat 0
+set clock_gate_root_buffer BUFx24_ASAP7_75t_L
+set clock_sink_cluster_diameter_um 50
 set clock_leaf_reach_um 30
 set clock_macro_lead_ps 40
 set clock_macro_wire_ps 30
+# Repeaters on the wire from each macro's hanging buffer to its clock pin, at most this far apart
+set clock_macro_reach_um 30
 set shift_hold_cell BUFx2_ASAP7_75t_L
 set shift_hold_step_ps 8
 

@@ -26,28 +26,14 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 progress shift "hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+repair_hold_at_pins shift_hold $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] $setup_margin_ps {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
-# Mend the endpoints that repair leaves (RSZ-0064) with buffers right ahead of the pin
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    break
-  }
-  foreach path_end $ends {
-    set pin [get_property $path_end endpoint]
-    set slack [sta::time_sta_ui [get_property $path_end slack]]
-    set count [expr {int(ceil((-$slack + $hold_margin_ps) / $shift_hold_step_ps))}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $shift_hold_cell -load_pins $pin -buffer_name shift_hold -net_name shift_hold_net
-      incr mended
-    }
-  }
-  estimate_parasitics -placement
-}
+# Mend the pins that repair leaves (RSZ-0064) with runs that setup does not limit
+estimate_parasitics -placement
+set mended [repair_hold_at_pins shift_hold $hold_margin_ps [expr {$hold_margin_ps + $hold_margin_step_ps}] -1000 {estimate_parasitics -placement}]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-progress shift "after repair: hold WNS [format %.1f $hold] ps, $mended buffers ahead of leftover pins"
+progress shift "after repair: hold WNS [format %.1f $hold] ps, $mended delay cells ahead of leftover pins"
 
 # Legalize
 detailed_placement
