@@ -111,6 +111,72 @@ Findings
        the no-pair bit set.
      - ``test=ties``
 
+Power and area recovery
+-----------------------
+
+These rows were worked through the recovery plan for release 1.2, which
+takes back the power and area that release 1.1 spends in its clock tree and
+its hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Release 1.1's figures come from different stages and tools (the
+       clock stage's hold-buffer count, placement estimates of pads and
+       latency, two clock power figures), so an unchanged tree could show a
+       gain or a loss.
+     - high
+     - One source per figure, the same for both releases: hold buffers
+       counted by class on the final database, sign-off's mean
+       port-register arrival and clock power, the metrics and power scripts
+       of ``make signoff``. Clock-stage figures only rank trials.
+     - The release table from the two clean runs (not yet run for release
+       1.2)
+   * - J2
+     - A hold margin taken from one layout ignores the reroute after it:
+       the route stage's extraction moved hold by -16.1 ps and the ECO
+       round's whole-block reroute by -22.4 ps at FF.
+     - high
+     - Each stage's margin from the worst endpoint between its own view and
+       sign-off's on the final layout, in both modes; the ECO margin at
+       least 10 ps while the round reroutes the whole block; the swap floor
+       3 ps plus the measured difference.
+     - ``flow/hold_margin.py`` on the release layout (not yet run)
+   * - J3
+     - A hold run at the most-shared point breaks the setup of other loads
+       (the worst setup path, ``res_ready`` to a clock-gate enable, has
+       12.4 ps) and a run on the port side of the valid gate toggles on
+       every idle bus word.
+     - high
+     - A run gets no more delay than its need plus the margin, is shared
+       only among loads whose setup slack covers it, and a core input's run
+       stands on the register side of the valid gate.
+     - Runs of delay cells at each register pin (runs c12 and c19); setup
+       WNS at SS and idle power by group on the release layout
+   * - J4
+     - The latency aim was set before it was derived; half of release 1.1's
+       target is below what the tree can reach.
+     - medium
+     - Derive the reachable latency from the floorplan first; the aim is
+       sign-off's mean register arrival at SS at most 300 ps, with SLVT
+       clock cells allowed within the SLVT share.
+     - The derivation in the flow document, section Clock tree; runs c11
+       to c20
+   * - J5
+     - Downsizing on the routed database changes footprints and pins, so
+       it needs new wires and the whole-block reroute with its hold swing.
+     - medium
+     - Sizing recovery only in the ECO round's functional session before
+       its routing; leakage recovery only by threshold-voltage swap.
+     - No sizing recovery step was added
+
 Budgets held without margin
 ---------------------------
 

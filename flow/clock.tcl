@@ -64,11 +64,6 @@ if {[llength $root_gates] != 2} {
   error "clock: expected two root gates on core_clk, found [llength $root_gates]"
 }
 
-# Size the root gates, which drive the trunks of both trees
-foreach gate $root_gates {
-  $gate swapMaster [[ord::get_db] findMaster $clock_root_gate_cell]
-}
-
 # Place the root gates beside the clock pin. The tree builder balances every sink of a net through
 # the centre of its H-tree, so a gate left among the sinks pays the whole root tree before its own.
 set pin_box [$clock_port getBBox]
@@ -161,6 +156,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Put every clock gate on the tree's threshold voltage
+set gate_master [[ord::get_db] findMaster $clock_tree_gate_cell]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    $inst swapMaster $gate_master
+  }
+}
 detailed_placement
 global_connect
 
@@ -178,14 +181,7 @@ foreach inst [$block getInsts] {
 # because its delay buffers lengthened every branch to the deepest one. The branches are
 # balanced below instead, one gate or leaf net at a time.
 progress clock "tree synthesis"
-set cluster_options {}
-if {!$clock_dummy_loads} {
-  lappend cluster_options -dont_use_dummy_load
-}
-if {$clock_sink_cluster_size} {
-  lappend cluster_options -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter_um
-}
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay {*}$cluster_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load
 
 # Hang the root gates on the clock port net, ahead of the root tree, and remove the tree
 # buffers that fed them alone
@@ -201,81 +197,6 @@ foreach gate $root_gates {
     odb::dbNet_destroy $leaf_net
     set leaf_net $upstream
   }
-}
-
-# Collapse the tree below each leaf gate to two buffer levels: the buffer at the gate drives every
-# buffer that clocks registers. The tree builder splits each branch in two at every level, so the
-# registers of a 240-register gate sat three buffers below it, each stage about 33 ps at SS (run m1).
-proc flatten_gate_tree {block gate master} {
-  set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
-    return 0
-  }
-  set root [lindex $loads 0]
-  set root_net [[$root findITerm Y] getNet]
-  set leaves {}
-  set middles {}
-  set nets [list $root_net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set below [[$inst findITerm Y] getNet]
-      set buffers_only 1
-      foreach load [$below getITerms] {
-        if {![$load isOutputSignal] && ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
-          set buffers_only 0
-        }
-      }
-      if {$buffers_only} {
-        lappend middles $inst
-        lappend nets $below
-      } else {
-        lappend leaves $inst
-      }
-    }
-  }
-  if {![llength $middles]} {
-    return 0
-  }
-  foreach leaf $leaves {
-    set input [$leaf findITerm A]
-    if {[$input getNet] ne $root_net} {
-      $input disconnect
-      $input connect $root_net
-    }
-  }
-  foreach middle $middles {
-    set net [[$middle findITerm Y] getNet]
-    odb::dbInst_destroy $middle
-    odb::dbNet_destroy $net
-  }
-  $root swapMaster $master
-  return [llength $middles]
-}
-if {$clock_gate_tree_flat} {
-  set flat_master [[ord::get_db] findMaster $clock_gate_root_buffer]
-  set flattened 0
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && $inst ni $root_gates} {
-      set count [flatten_gate_tree $block $inst $flat_master]
-      if {$count} {
-        incr flattened
-        incr removed $count
-      }
-    }
-  }
-  progress clock "gate trees: $flattened flattened to two levels, $removed middle buffers removed"
 }
 
 # Insert repeaters at every reach on the wire from a point, given in dbu, to a load terminal, each on
@@ -302,36 +223,6 @@ proc repeat_to {block source_x source_y load reach master prefix} {
   return $count
 }
 set repeater_count 0
-
-# Put the root gates back beside the clock pin, since the tree builder moves every clock gate to the
-# centre of the net that it drives. It took them 100 um up the die, and the port's wire to them and
-# to the root of the ungated tree then cost 106 to 130 ps at SS (run m1).
-if {$clock_trunk_reach_um > 0} {
-set offset -2000
-foreach gate $root_gates {
-  $gate setLocation [expr {$pin_x + $offset}] [$core yMin]
-  incr offset 2000
-}
-
-# Repeat the trunk wires from the clock pin and from the root gates to the loads beyond the reach
-set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
-set trunk_reach [expr {int($clock_trunk_reach_um * 1000)}]
-set sources [list [list $root_net $pin_x [$core yMin]]]
-foreach gate $root_gates {
-  lassign [$gate getOrigin] x y
-  lappend sources [list [[$gate findITerm GCLK] getNet] $x $y]
-}
-set trunk_repeaters 0
-foreach source $sources {
-  lassign $source net x y
-  foreach load [$net getITerms] {
-    if {![$load isOutputSignal] && [$load getInst] ni $root_gates} {
-      incr trunk_repeaters [repeat_to $block $x $y $load $trunk_reach $trunk_master clock_trunk]
-    }
-  }
-}
-progress clock "trunk: [llength $sources] nets from the clock pin and the root gates, $trunk_repeaters repeaters, reach $clock_trunk_reach_um um"
-}
 
 # Buffer the long clock wires that the new root connections left
 estimate_parasitics -placement
@@ -963,9 +854,6 @@ progress clock "before repair: setup WNS [format %.1f [sta::time_sta_ui [sta::wo
 
 # Save the tree before timing repair
 write_db $out_dir/${design}_clock_tree.odb
-if {[info exists ::env(RPE_CLOCK_TREE_ONLY)]} {
-  exit
-}
 
 # Repair functional setup at the slow corner and hold at the fast corner
 progress clock "timing repair"

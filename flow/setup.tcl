@@ -53,8 +53,9 @@ set corners {slow SS fast FF}
 
 # Cells that no tool may pick on its own
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
-# Once the scan flops are in, repair may size them among the kit's scan flop drives
-set layout_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DH* DL*}
+# Once the scan flops are in, repair may size them among the kit's scan flop drives. SLVT is left to
+# the clock tree, which the clock stage builds of it, and to the swap stage.
+set layout_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DH* DL* *_ASAP7_75t_SL}
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
@@ -111,10 +112,10 @@ set place_density 0.56
 set lane_density_limit 0.60
 
 # Clock tree
-set clock_vts {LVT}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_root_gate_cell ICGx1_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_vts {LVT SLVT}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_tree_gate_cell ICGx1_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set setup_margin_ps 15
 set hold_margin_ps 10
@@ -141,24 +142,12 @@ set clock_pad_limit 16
 set clock_latency_percentile 0.90
 set clock_gate_split 250
 # Tree sinks farther than the reach from their branch buffer get a buffer of their own
-set clock_leaf_cell BUFx8_ASAP7_75t_L
-# Repeaters on the trunk wires from the clock pin and the root gates, at most this far apart
-set clock_trunk_reach_um 0
-# Sinks a cluster of the tree builder's last level, and the cluster's diameter (0: the tool's own)
-set clock_sink_cluster_size 0
-# Dummy loads that the tree builder adds to balance its branches
-set clock_dummy_loads 0
-# Trees below the leaf gates collapsed to two buffer levels, with this buffer at the gate
-set clock_gate_tree_flat 0
-set clock_gate_root_buffer BUFx24_ASAP7_75t_L
-set clock_sink_cluster_diameter_um 50
+set clock_leaf_cell BUFx8_ASAP7_75t_SL
 set clock_leaf_reach_um 30
 set clock_macro_lead_ps 40
 set clock_macro_wire_ps 30
 # Repeaters on the wire from each macro's hanging buffer to its clock pin, at most this far apart
 set clock_macro_reach_um 30
-set shift_hold_cell BUFx2_ASAP7_75t_L
-set shift_hold_step_ps 8
 
 # Scan
 set core_chains 15
