@@ -500,15 +500,17 @@ Clock tree
 ``flow/clock.tcl`` builds the trees of ``core_clk`` and ``ring_clk`` on the
 placed database, with the functional constraints at both corners. Clock
 wires are estimated on M5, whose resistance is well below the platform's
-clock wire figure.
+clock wire figure. The tree is built of SLVT buffers and clock gates, and
+the buffers that clock registers go back to LVT once it is built, so that
+SLVT shortens the stages above the registers without carrying their
+switching (see Latency below).
 
 The two root gates, which feed the engine tree and the buffer tree, are
 found as the clock gates on the ``core_clk`` port net whose outputs reach
 other clock gates, and the stage stops unless there are exactly two. They
-are placed beside the ``core_clk`` pin on the south edge. The tree builder
-routes every sink of a net through the centre of that net's H-tree, so a
-root gate left among its sinks would pay the whole root tree before its
-own.
+are placed beside the ``core_clk`` pin on the south edge, but the tree
+builder moves every clock gate to the centre of the net that it drives, so
+they end about 100 um up the die.
 
 A leaf gate over many registers sits above a deep tree of its own, so its
 clock pin is clocked well ahead of its registers and its enable loses that
@@ -517,16 +519,17 @@ therefore split into as many copies as the limit requires, each with the
 gate's clock, enable and test enable. The registers are halved along the
 longer side of their bounding box, again and again, and each copy is placed
 at the centre of its part. A cut along x alone had left one copy over
-registers beside two macros 70 um apart. In run c7, 15 gates
-were split into 42 copies.
+registers beside two macros 70 um apart. Every clock gate then becomes
+``ICGx1_ASAP7_75t_SL``.
 
 The macro clock pins are taken off their nets before the tree is built, and
-the tree builder then runs with a ``BUFx12f_ASAP7_75t_L`` root, ``BUFx4``,
-``BUFx8`` and ``BUFx12f`` buffers, sink clustering, and without the clock
-gates' insertion delay in the balancing, because its delay buffers
-lengthened every branch to the deepest one. The root gates' clock pins are
-then moved to the port net, ahead of the root tree, and the tree buffers
-that fed them alone are removed.
+the tree builder then runs with a ``BUFx12f`` root, ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` buffers, all SLVT, sink clustering, and without the clock gates'
+insertion delay in the balancing, because its delay buffers lengthened every
+branch to the deepest one. It adds no dummy loads: on release 1.1 it had
+added 1,228, which the padding below makes needless. The root gates' clock
+pins are then moved to the port net, ahead of the root tree, and the tree
+buffers that fed them alone are removed.
 
 The tree builder joins the sinks of its last level to the nearest branch
 buffer however far they lie. On the first routed layout (run s1) one branch
@@ -536,57 +539,126 @@ register or clock gate more than ``clock_leaf_reach_um`` = 30 um from the
 buffer or gate that drives its clock net therefore gets a ``BUFx8`` of its
 own. The far sinks of a net are halved along the longer side of their box
 until each group fits within the reach, and each group's buffer stands at
-its centre. Trunk buffers are left where the tree builder spaced them. Run
-c7 added 122 leaf buffers on 99 tree nets.
+its centre. Trunk buffers are left where the tree builder spaced them.
+Every buffer that drives a register's clock pin then goes back to LVT.
 
 The branches are then balanced by padding. The registers behind one leaf
 gate, or the ungated registers on one leaf net, form a group, and the 90th
 percentile of the groups' mean late arrival at the slow corner is the
 latency target. Each group at least 8 ps short of the target gets a chain of
-``BUFx4`` pad buffers at its gate's clock pin or at its leaf net, at most 16
+``BUFx2`` pad buffers at its gate's clock pin or at its leaf net, at most 16
 a pass. The first pass counts 28 ps a buffer, and the second corrects the
-first with the delay per buffer that the first gave. The two flops that
-drive the root gates' enables are left early, because those enables are
-timed against the root gates' early clock.
+first with the delay per buffer that the first gave. ``BUFx2`` pads give
+about 20 ps each at SS against 25 ps for ``BUFx4``, for three quarters of
+the power (run c17). The two flops that drive the root gates' enables are
+left early, because those enables are timed against the root gates' early
+clock.
 
 Each macro is hung back on the tree of its own gate, through a buffer of its
 own beside the driver of the nearest net that is clocked early enough. A
-macro that comes out late is moved to a net nearer the root, and an early
-one is padded, so that each macro is clocked ``clock_macro_lead_ps`` = 40 ps
-ahead of the latency target. Clocking a macro early spares the hold buffers
-that a late macro needs on every input pin, and the address and data paths
-into the macros have the slack for it.
-``build/rpe/clock/latency_groups.rpt`` lists the mean latency of every group
-and macro against the target.
+macro that comes out late is moved to a net nearer the root. The wire from
+the hanging buffer to the macro's clock pin then gets an LVT ``BUFx4``
+repeater every ``clock_macro_reach_um`` = 30 um. Left as one wire, it read
+180 ps at FF in the placement estimate and 35 ps less after routing (run
+r5), so the macro inputs got hold buffers for skew that the routed layout
+did not have. An early macro is padded, so that each macro is clocked
+``clock_macro_lead_ps`` = 40 ps ahead of the latency target. Clocking a
+macro early spares the hold buffers that a late macro needs on every input
+pin, and the address and data paths into the macros have the slack for it.
+
+``build/rpe/clock/latency_groups_tree.rpt`` lists the mean latency of every
+group before padding, with the buffers, clock gates and pads on the clock
+path of its first register and that register's distance from the clock
+pin. ``latency_groups.rpt`` lists every group and macro after balancing,
+and ``rpe_clock_tree.odb`` is the tree before timing repair.
 
 The stage then reads the constraints again with ``clock_tree_built`` set, so
 that the port budgets count from the propagated mean arrival. It repairs
-setup at the slow corner and hold at the fast corner with the margins below,
-and legalizes. Last, ``flow/shift_hold.tcl`` reads the shift constraints
-with ``scan_en`` free, because the timer passes no edge through a clock gate
-whose test enable is held at 1. It buffers ``scan_en`` and the other nets
-that functional mode holds constant, repairs hold, and puts ``BUFx2``
-buffers right ahead of any endpoint that the repair leaves (RSZ-0064).
+setup at the slow corner, then hold at the fast corner (see Hold repair
+below), and legalizes. Last, ``flow/shift_hold.tcl`` reads the shift
+constraints with ``scan_en`` free, because the timer passes no edge through
+a clock gate whose test enable is held at 1. It buffers ``scan_en`` and the
+other nets that functional mode holds constant and repairs hold in the same
+way.
+
+Latency
+~~~~~~~
+
+The latency that the tree can reach follows from the floorplan and the
+kit. The clock pin sits at (89.5, 0) um on the south edge. The registers
+lie 163 um from it on average and 248 um at most (run c17). The delays
+below are the clock stage's estimate at SS:
+
+- The port's wire to the root gates and to the root of the ungated tree,
+  driven by the specified ``BUFx4``, with the root gate: 97 to 112 ps.
+- A driven buffer stage: 30 to 40 ps on LVT, 24 to 34 ps on SLVT, and 50 to
+  70 ps where a far-sink buffer drives 60 to 70 um of wire.
+- A clock gate: about 25 ps on SLVT.
+- Gate levels: a gated register has the root gate and its leaf gate above
+  it; the tree builder, which splits every branch in two, puts two or three
+  buffers above the leaf gate and two or three below it.
+
+A gated register therefore needs about 100 + 3 x 30 + 25 + 3 x 30 = 305 ps
+in the estimate with SLVT stages, and the farthest groups one stage more.
+Release 1.1's tree, all LVT, balanced to 395.6 ps, and sign-off read its
+port registers 13% earlier than the estimate (349.0 against 401.4 ps), so
+a tree balanced at about 340 ps in the estimate reaches the aim of 300 ps
+at sign-off. The target stays at the 90th percentile of the groups, which
+the tree of run c22 puts at 341.0 ps with the port registers at 345.1 ps.
+Attempts to shorten the structure itself (the root gates at the pin with
+repeated trunks, larger root gates, wider sink clusters, gate trees
+collapsed to two levels) all made it longer; they are recorded with runs
+c11 to c18.
+
+The port registers are balanced to their own mean within a 22 ps band,
+half the 5% limit, because routing moved single registers by up to 20 ps
+against the estimate; the tree leaves that group about 18 ps wide. Each
+hold class then takes the skew that its paths see in the tree, and the
+hold repair below gives each pin its own need.
 
 .. list-table:: Clock stage, functional mode, placement parasitics
    :header-rows: 1
 
    * - Figure
-     - Run c6
-     - Run c7
+     - Release 1.1 (run m1)
+     - Run c19
+   * - Latency target
+     - 395.6 ps
+     - 393.3 ps
+   * - Port registers' mean arrival
+     - 401.4 ps
+     - 395.5 ps
    * - Setup WNS, slow corner
-     - -8.8 ps
-     - -1.4 ps
+     - +8.5 ps
+     - +8.8 ps
    * - Hold WNS
-     - +9.6 ps
-     - +8.7 ps
-   * - Hold buffers
-     - 7,018
-     - 5,721
+     - +9.7 ps
+     - +9.8 ps
+   * - Pad buffers
+     - 701
+     - 844
+   * - Hold buffers, functional session
+     - 5,756
+     - 3,722
 
-Run c6 had the balanced tree without the far-sink buffers and with gates
-split along x alone. In run c7 the latency target was 392.6 ps, the
-branches and macros took 725 pad buffers, and setup TNS was -1.8 ps.
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired first with runs of delay cells, each right ahead of one
+failing register, clock-gate or macro data pin (``repair_hold_at_pins`` in
+``flow/helpers.tcl``). Every cell of a run then delays only that pin's
+paths, a core input's run stands after the gate that masks the bus with its
+valid, so it stays still on idle bus words, and no path gets runs at two
+points. The runs are made of the kit's ``HB4xp67`` to ``HB1xp67`` delay
+cells, 31.6 to 12.5 ps at FF, chosen so that each pin ends with slack
+between the hold margin and the margin plus ``hold_margin_step_ps`` = 6 ps,
+one step of the cells; where no cell is short enough, one ``HB1xp67`` is
+used. A run is cut to what the pin's setup slack at SS covers beyond the
+setup margin. Up to three rounds run, each on fresh parasitics, and the
+resizer's own hold repair then takes what setup left, at the same margin.
+The same repair runs in the shift session, at the route stage and in the
+ECO round, and after the resizer any pin that it left (RSZ-0064) gets a run
+that setup does not limit.
 
 Repair margins
 --------------

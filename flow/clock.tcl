@@ -305,6 +305,25 @@ foreach net [$block getNets] {
   }
 }
 progress clock "far sinks: $leaf_count leaf buffers on $leaf_nets tree nets, reach $clock_leaf_reach_um um"
+
+# Put the buffers that clock registers back on LVT. They carry most of the tree's switching, and on
+# SLVT the tree drew 10.39 mW at TT in the placement estimate against 8.89 mW on LVT (runs c20 and
+# c17), while the stages above them give most of the latency that SLVT saves.
+set leaf_swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} $master -> base]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      incr leaf_swaps
+      break
+    }
+  }
+}
+progress clock "$leaf_swaps buffers that clock registers put on LVT"
 estimate_parasitics -placement
 
 # Return the late clock arrival at a pin at the slow corner, in ps
@@ -596,9 +615,31 @@ proc macro_candidates {tree pin latest} {
   return [lsort -integer -index 0 $found]
 }
 
+# Lay repeaters on the wire from a macro's hanging buffer to its clock pin at every reach, in place
+# of any laid before, and return how many. Left as one wire, it read 180 ps at FF in the placement
+# estimate and 35 ps less after routing (run r5), so the macro inputs got hold buffers for skew that
+# the routed layout did not have.
+proc lay_repeaters {block pin hanger} {
+  global repeater_master macro_reach
+  set driver [net_driver [$pin getNet]]
+  while {$driver ne $hanger} {
+    set net [$pin getNet]
+    set upstream [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upstream
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set driver [net_driver $upstream]
+  }
+  lassign [$hanger getOrigin] x y
+  return [repeat_to $block $x $y $pin $macro_reach $repeater_master clock_macro]
+}
+set repeater_master [[ord::get_db] findMaster $clock_leaf_cell]
+set macro_reach [expr {int($clock_macro_reach_um * 1000)}]
+
 # Hang each macro through a buffer of its own beside the chosen net's driver, so that the long
-# wire to the macro loads neither the net nor its registers. A macro that comes out late is moved
-# to a nearer-the-root net, up to four times.
+# wire to the macro loads neither the net nor its registers. A macro that comes out late, with its
+# repeaters, is moved to a nearer-the-root net, up to four times.
 set hangers {}
 foreach entry $macro_pins {
   lassign $entry pin root
@@ -617,8 +658,8 @@ foreach entry $macro_pins {
   lassign [$driver getOrigin] dx dy
   $buffer setLocation $dx $dy
   $buffer setPlacementStatus PLACED
+  lay_repeaters $block $pin $buffer
   lappend hangers [list $pin $root $buffer $arrival]
-  lappend macro_anchors [list $pin $buffer]
 }
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
@@ -636,6 +677,7 @@ for {set round 0} {$round < 4} {incr round} {
         $input connect $net
         lassign [$driver getOrigin] dx dy
         $buffer setLocation $dx $dy
+        lay_repeaters $block $pin $buffer
         incr moved
       }
     }
@@ -646,28 +688,21 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-estimate_parasitics -placement
-
-# Buffer the wire from each macro's hanging buffer to its clock pin at every reach. Left as one
-# wire, it read 180 ps at FF in the placement estimate and 35 ps less after routing (run r5), so
-# the macro inputs got hold buffers for a skew that the routed layout did not have.
-set repeater_master [[ord::get_db] findMaster $clock_leaf_cell]
-set macro_reach [expr {int($clock_macro_reach_um * 1000)}]
 set macro_repeaters 0
-set anchors {}
-foreach entry $macro_anchors {
-  lassign $entry pin driver
-  lassign [$driver getOrigin] x y
-  set count [repeat_to $block $x $y $pin $macro_reach $repeater_master clock_macro]
-  if {$count} {
-    set driver [net_driver [$pin getNet]]
+foreach hanger $hangers {
+  set pin [lindex $hanger 0]
+  set driver [net_driver [$pin getNet]]
+  if {[string match clock_macro* [$driver getName]]} {
+    set chain_net [$pin getNet]
+    while {[string match clock_macro* [[net_driver $chain_net] getName]]} {
+      incr macro_repeaters
+      set chain_net [[[net_driver $chain_net] findITerm A] getNet]
+    }
   }
-  incr macro_repeaters $count
-  lappend anchors [list $pin $driver]
+  lappend macro_anchors [list $pin $driver]
 }
-set macro_anchors $anchors
 estimate_parasitics -placement
-progress clock "macros: $macro_repeaters repeaters on the wires to the macro clock pins, reach $clock_macro_reach_um um"
+progress clock "macros: hung with $macro_repeaters repeaters on the wires to their clock pins, reach $clock_macro_reach_um um"
 
 # Pad the macros one buffer a round, stepping back from each pin towards the net that it hangs on
 set macro_pads 0

@@ -118,4 +118,9 @@ foreach inst $locked {
 check_placement -verbose
 lassign [leftovers] worst hold electrical
 progress eco "$mode end: $changed cells added or changed, setup WNS [format %.1f $worst] ps, hold WNS [format %.1f $hold] ps, $electrical slew and capacitance violations"
+set figures [open $out_dir/eco_${mode}.rpt w]
+puts $figures "hold_wns_ps [format %.2f $hold]"
+puts $figures "setup_wns_ps [format %.2f $worst]"
+puts $figures "cells_changed $changed"
+close $figures
 write_db $out_dir/${design}_eco_${mode}.odb

@@ -72,6 +72,19 @@ foreach net [$block getNets] {
 }
 progress eco "[llength $touched] nets touched of [dict size $routed] routed"
 
+# Record the nets that the round's edits touched, apart from those that the check flags
+set stream [open $out_dir/touched_nets.txt w]
+set edited 0
+foreach net $touched {
+  set name [$net getName]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+    puts $stream $name
+    incr edited
+  }
+}
+close $stream
+progress eco "$edited nets edited by the round, listed in touched_nets.txt"
+
 # Give the touched nets new guides and drop every other net's, because the detailed router routes
 # every net that has guides from scratch, wires or not (run e5's no-edit control)
 proc guide_touched {block touched_names} {
@@ -222,7 +235,27 @@ dict for {corner tag} $corners {
   read_spef -corner $corner $out_dir/${design}_end.spef
 }
 progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+
+# Report hold in shift mode too, and the swing of each mode from the end of its repair session
+set hold_func [sta::time_sta_ui [sta::worst_slack_cmd min]]
+read_constraints sdc/${design}_shift.sdc
+unset_case_analysis [get_ports scan_en]
+set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set swings {}
+foreach mode {func shift} {
+  set stream [open $out_dir/eco_${mode}.rpt]
+  regexp -line {^hold_wns_ps (\S+)$} [read $stream] -> repaired
+  close $stream
+  set routed_hold [expr {$mode eq "func" ? $hold_func : $hold_shift}]
+  lappend swings $mode $repaired $routed_hold
+  progress eco "$mode: hold WNS [format %.1f $repaired] ps after repair, [format %.1f $routed_hold] ps after routing"
+}
 set figures [open $out_dir/eco.rpt w]
+foreach {mode repaired routed_hold} $swings {
+  puts $figures "hold_wns_${mode}_repaired_ps [format %.1f $repaired]"
+  puts $figures "hold_wns_${mode}_routed_ps [format %.1f $routed_hold]"
+}
+puts $figures "edited_nets $edited"
 puts $figures "eco_applied 1"
 puts $figures "whole_block_routed $whole_block"
 puts $figures "touched_nets [llength $touched]"
