@@ -556,12 +556,13 @@ clock.
 
 Each macro is hung back on the tree of its own gate, through a buffer of its
 own beside the driver of the nearest net that is clocked early enough. A
-macro that comes out late is moved to a net nearer the root. The wire from
-the hanging buffer to the macro's clock pin then gets an LVT ``BUFx4``
-repeater every ``clock_macro_reach_um`` = 30 um. Left as one wire, it read
-180 ps at FF in the placement estimate and 35 ps less after routing (run
-r5), so the macro inputs got hold buffers for skew that the routed layout
-did not have. An early macro is padded, so that each macro is clocked
+macro's wire from the hanging buffer to its clock pin gets an SLVT
+``BUFx8`` repeater every ``clock_macro_reach_um`` = 30 um as it is hung.
+Left as one wire, it read 180 ps at FF in the placement estimate and 35 ps
+less after routing (run r5), so the macro inputs got hold buffers for skew
+that the routed layout did not have. A macro that comes out late, with its
+repeaters, is moved to a net nearer the root and its repeaters are laid
+again. An early macro is padded, so that each macro is clocked
 ``clock_macro_lead_ps`` = 40 ps ahead of the latency target. Clocking a
 macro early spares the hold buffers that a late macro needs on every input
 pin, and the address and data paths into the macros have the slack for it.
@@ -621,25 +622,25 @@ hold repair below gives each pin its own need.
 
    * - Figure
      - Release 1.1 (run m1)
-     - Run c19
+     - Run c24
    * - Latency target
      - 395.6 ps
-     - 393.3 ps
+     - 341.0 ps
    * - Port registers' mean arrival
      - 401.4 ps
-     - 395.5 ps
+     - 345.1 ps
    * - Setup WNS, slow corner
      - +8.5 ps
-     - +8.8 ps
+     - -0.8 ps
    * - Hold WNS
      - +9.7 ps
-     - +9.8 ps
+     - +10.0 ps
    * - Pad buffers
      - 701
-     - 844
+     - 698
    * - Hold buffers, functional session
      - 5,756
-     - 3,722
+     - 3,410
 
 Hold repair
 ~~~~~~~~~~~

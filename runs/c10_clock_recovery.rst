@@ -1,7 +1,7 @@
 Clock tree trials for release 1.2
 =================================
 
-Runs c10 to c23 are clock-stage trials on one placement, the placement of
+Runs c10 to c24 are clock-stage trials on one placement, the placement of
 release 1.1 rebuilt at commit ca75d8a (byte for byte that of run m1). They
 rank changes to the tree and to hold repair before any of them is routed.
 Each figure is the clock stage's own, with placement parasitics and clock
@@ -125,6 +125,18 @@ Trials
      - 345.1 ps
      - 690
      - 9.41 mW
+   * - c23
+     - c22, LVT ``BUFx4`` macro repeaters
+     - 341.0 ps
+     - 345.1 ps
+     - 690
+     - not run
+   * - c24
+     - c22, macro repeaters laid as each macro is hung
+     - 341.0 ps
+     - 345.1 ps
+     - 690
+     - not run
 
 Moving the root gates back beside the pin (c11, c14) made every path
 longer: the weak ``ICGx1`` then drives the trunk, and each repeater adds a
@@ -143,9 +155,16 @@ registers carry most of the switching, so c22 puts those back on LVT and
 keeps SLVT on the stages above them and on the clock gates: 4.9 ps of
 latency for 0.98 mW. Dummy loads off (c16) saved 1,228 cells and 1.2 mW,
 and ``BUFx2`` pads (c17) gave 19.6 ps a buffer against 25.2 ps, so more
-of them, but 1.46 against 1.99 mW. Run c23 takes the macros' repeaters
-(33 cells) to LVT ``BUFx4``, because they add nothing to the registers'
-latency.
+of them, but 1.46 against 1.99 mW. Run c23 took the macros' repeaters to LVT ``BUFx4``, since they add
+nothing to the registers' latency, but each repeater then cost about 30 ps
+and the macros came out up to 82 ps behind the registers' target, against
+a lead of 40 ps. Run c24 goes back to SLVT ``BUFx8`` repeaters and lays
+them while each macro is hung, so that the check that moves a late macro
+to an earlier net sees them: the macros then lie from 40.5 ps ahead of the
+registers' target to 15.7 ps behind it (``window_buffer.W0_0.ram``, 211 um
+from the pin), and the stage reads ``setup WNS -0.8 ps, TNS -0.8 ps, hold
+WNS 10.0 ps, 698 pad buffers, 3410 hold buffers``. Setup is repaired
+again at the route stage.
 
 Sign-off read release 1.1's port registers at 349.0 ps where its clock
 stage read 401.4 ps. Scaled the same way, c22 would give about 300 ps at
@@ -176,7 +195,35 @@ release 1.1, whose shared runs had also mended most scan paths. Run c19
 gave the same figures again once the trial settings were taken out of
 the code.
 
+Global routing and the ECO round's repair
+-----------------------------------------
+
+Run g1 took the clock stage of run c24, rebuilt at commit ea37ea8 in a
+build folder of its own, through the route stage's global routing and
+repair, and stopped before detailed routing:
+
+::
+
+   route: after global routing: setup WNS -25.6 ps, TNS -423.5 ps, hold WNS -10.2 ps (108 s)
+   hold: round 1: runs on 352 pins, 352 delay cells so far, 0 cut for setup (255 s)
+   hold: round 2: runs on 10 pins, 362 delay cells so far, 0 cut for setup (279 s)
+   route: after repair: setup WNS 16.0 ps, TNS 0.0 ps, hold WNS 10.0 ps (327 s)
+
+Global routing left no overflow, at 23.61% of the resources against 24.20%
+for release 1.1's route stage, which had ended its repair at setup +9.7 ps
+and hold +3.0 ps.
+
+Run e10 ran the ECO round's extraction and repair sessions of commit
+ea37ea8 on release 1.1's routed database (its route stage rebuilt at commit
+ca75d8a, which again left 0 router violations), without routing, to try the
+new repair on routed parasitics. The functional session put 1,024 delay
+cells on 801 pins and ended at setup +10.2 ps and hold +10.0 ps; the shift
+session added 10. The counts belong to release 1.1's database and say
+nothing of release 1.2's.
+
 Not run
 -------
 
-No trial was routed. The figures of the release come from the clean run.
+No trial was routed in detail, so router violations, the ECO round's
+reroute and sign-off of the new tree are not known. The figures of the
+release come from the clean run.

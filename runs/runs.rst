@@ -439,3 +439,53 @@ estimated wire parasitics.
      - 0, DRC and LVS pass
      - 10,357
      - :doc:`m1_clean_build`
+   * - c12
+     - f007a2b
+     - clock tree, timing repair only (tree of release 1.1)
+     - +11.3
+     - not recorded
+     - +9.9
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`c10_clock_recovery`
+   * - c19
+     - f007a2b, trial settings of c17
+     - clock tree
+     - +8.8
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`c10_clock_recovery`
+   * - c24
+     - ea37ea8
+     - clock tree
+     - -0.8
+     - -0.8
+     - +10.0
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`c10_clock_recovery`
+   * - g1
+     - ea37ea8
+     - global routing and repair, no detailed routing
+     - +16.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not recorded
+     - :doc:`c10_clock_recovery`
+   * - e10
+     - ea37ea8 on release 1.1's routed database (ca75d8a)
+     - ECO repair sessions, no routing
+     - +10.2
+     - not recorded
+     - +10.0
+     - not routed again
+     - not routed again
+     - not recorded
+     - :doc:`c10_clock_recovery`
