@@ -46,7 +46,7 @@ proc read_mode_constraints {} {
 
 # Read the database with both corners
 progress slack "reading $database"
-read_libraries $clock_vts $corners
+read_libraries {LVT RVT SLVT} $corners
 read_db $database
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells

@@ -74,7 +74,7 @@ proc origin {name} {
 # arrival, picked when the constraints are read. With ideal clocks the estimate left the clock nets
 # without wires, and the reference register came out 30 ps late at SS. Extracted parasitics are
 # read ahead of the constraints, as sign-off does.
-read_libraries $clock_vts $corners
+read_libraries {LVT RVT SLVT} $corners
 read_db $database
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
