@@ -37,8 +37,9 @@ Stages
    * - ``clock``
      - ``flow/clock.tcl``, ``flow/shift_hold.tcl``
      - ``rpe_clock.odb``
-     - Root gates at the clock pin, large gates split, clock trees, far
-       sinks buffered, branches balanced, functional repair, shift-mode hold
+     - Root gates at the clock pin, large gates split, clock trees of SLVT
+       stages over LVT leaf buffers, far sinks buffered, branches balanced,
+       functional repair, shift-mode hold
    * - ``route``
      - ``flow/route.tcl``
      - ``rpe_route.odb``
@@ -836,12 +837,17 @@ the routed parasitics at both corners. A cell that the functional session
 added has no parasitics in the shift session and counts as pin loads only.
 
 The functional session repairs slew and capacitance with the slew margin,
-then setup to an 8 ps margin, then hold with the 10 ps hold margin. The
-shift session repairs hold alone, with ``scan_en`` free, as the clock stage
-does. Buffer removal is left out of setup repair, because on a routed
-database the resizer's estimate for it stopped in the global router with a
-segmentation fault (run e5). Hold endpoints that the resizer leaves
-(RSZ-0064) get ``BUFx2`` cells right ahead of the pin. Each session then
+then setup to an 8 ps margin, then hold with the 10 ps hold margin, by
+runs of delay cells at the pins first and the resizer after them (see
+Clock tree, Hold repair). The shift session repairs hold alone, with
+``scan_en`` free, as the clock stage does. Buffer removal is left out of
+setup repair, because on a routed database the resizer's estimate for it
+stopped in the global router with a segmentation fault (run e5). Hold pins
+that the resizer leaves (RSZ-0064) get a run that setup does not limit.
+Each session writes its end figures to ``eco_func.rpt`` or
+``eco_shift.rpt``, and the routing session reports hold in both modes
+before and after its routing, with the nets that the edits touched in
+``touched_nets.txt``. Each session then
 legalizes with every cell that it did not add, resize or move held
 ``LOCKED``, so that only its own cells move, and falls back to legalizing
 with every cell free when no site is found.

@@ -195,6 +195,59 @@ release 1.1, whose shared runs had also mended most scan paths. Run c19
 gave the same figures again once the trial settings were taken out of
 the code.
 
+Hold buffers by class
+---------------------
+
+``flow/hold_classes.tcl`` sorted the hold cells of the clock stage, after
+its shift session, by the worst hold path through each, at FF with
+placement parasitics, on release 1.1's clock stage (rebuilt at commit
+ca75d8a) and on run c24's (commit ea37ea8, rebuilt in its own folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1, cells (paths)
+     - Run c24, cells (paths)
+   * - Core inputs
+     - 2,115 (474)
+     - 1,099 (661)
+   * - Register to register across clock branches
+     - 1,636 (1,010)
+     - 1,489 (1,308)
+   * - Scan-in
+     - 1,185 (795)
+     - 740 (721)
+   * - Macro inputs
+     - 805 (216)
+     - 76 (76)
+   * - The row fanout's copies
+     - 15 (9)
+     - 6 (4)
+   * - Shift mode only
+     - 13 (8)
+     - 630 (624)
+   * - Total
+     - 5,769
+     - 4,040
+
+The macro class falls with the macros' repeaters and their lead; the core
+inputs and scan-in classes fall with one run per pin of longer cells. The
+cross-branch class is skew: with the capture clock no later than the launch
+clock, the script counts 48 cells for it. The shift-only class is new. Its
+630 cells sit on the ``D`` pins of core-input registers, whose shift-mode
+input budgets count from a mean clock arrival that the shift session reads
+8.2 ps later than the functional one, so each of those pins needs one more
+short cell in that mode; in release 1.1 the resizer's runs, longer than the
+need, had covered it. Those cells also leave the core inputs 12 ps over
+their functional margin (mean slack 23.9 ps at FF).
+
+The clock stage's margin sets much of the count. On the tree of run c24,
+the stage's functional session put 3,410 cells at a 10 ps margin and 2,702
+at 5 ps (setup +0.1 ps, hold +4.8 ps after legalization) and 2,168 at 0 ps.
+The margin is
+derived in the flow document.
+
 Global routing and the ECO round's repair
 -----------------------------------------
 
