@@ -768,17 +768,56 @@ mode by endpoint pin::
 
    python3 flow/hold_margin.py --mode func --signoff SIGNOFF_FOLDER/timing/func/FF \
       --stage clock build/rpe/clock/rpe_clock.odb placement \
-      --stage route build/rpe/route/rpe_route.odb global --out OUT
+      --stage route build/rpe/route/rpe_route.odb global \
+      --stage eco build/rpe/route/rpe_route.odb build/rpe/eco/rpe_start.spef \
+      --stage swap build/rpe/swap/rpe_swap_shift.odb build/rpe/eco/rpe_end.spef --out OUT
 
 For scan shift, give ``--mode shift`` and the folder ``timing/shift/FF``.
 The script takes the flow's slack less sign-off's over every endpoint that
 both time, and again over the near endpoints, whose flow slack is at most
-40 ps, because hold repair leaves its endpoints close to its margin. The
-hold margin that it reports is the worst near endpoint's figure, rounded
-up. Sign-off reads the shift constraints with ``scan_en`` held at 1, so it
-times far fewer endpoints in that mode than the flow does, and only those
-are compared. The figures will come from the comparison on the release
-layout.
+40 ps, because hold repair leaves its endpoints close to its margin. On
+release 1.1's final layout, rebuilt at commit ca75d8a (run r11), against
+a timing-only sign-off run on it (hold +2.0 ps at FF in both modes, as in
+run m1), every one of the 25,674 functional and 25,708 shift endpoints
+matched:
+
+.. list-table:: Flow's hold slack less sign-off's, near endpoints, FF
+   :header-rows: 1
+
+   * - Stage's view
+     - p99, func / shift
+     - Worst, func / shift
+     - Worst endpoint
+   * - Clock, placement parasitics
+     - +7.8 / +7.8 ps
+     - +27.7 / +30.2 ps
+     - ``intake.staging[26]_reg/D``
+   * - Route, global routing
+     - +8.4 / +8.4 ps
+     - +29.5 / +26.0 ps
+     - ``intake.staging[26]_reg/D``, ``intake.staging[20]_reg/D``
+   * - ECO round, routed parasitics before its reroute
+     - +7.1 / +7.1 ps
+     - +25.5 / +26.5 ps
+     - ``intake.staging[20]_reg/D``
+   * - Swaps, the ECO round's end parasitics
+     - +0.0 / +2.1 ps
+     - +0.0 / +2.1 ps
+     - ``fill.row[256]_reg/D`` and others
+
+The swap stage's view is sign-off's to within 2.1 ps, so its floor is
+3 + 2.1 = 5.1 ps. For the other stages the worst endpoint reads 22 to
+30 ps more than sign-off, on core-input registers, whose budgets count from
+a reference register that each session picks for itself, and on register
+paths too (``fanout.engine_operands[1].original_operand[271]_reg/D``
++25.1 ps from the clock stage, ``intake.staging[118]_reg/SI`` +22.7 ps
+from the ECO round through its whole-block reroute), while 99% of the near
+endpoints read at most 8.4 ps more. A margin of 31 ps at the clock stage,
+the worst of both modes, was tried on the tree of run c24: the stage put
+18,376 delay cells on 15,772 pins and ended at setup -20.5 ps. A margin set
+by the worst endpoint is therefore not used. The stages keep 10 ps, the
+ECO round's core inputs their 20 ps on top, and the swap stage closes what
+the reroute leaves; the outliers' causes are open (see the README).
 
 Repair after routing keeps 5% below the slew limit, because on the first
 routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
@@ -925,8 +964,9 @@ constraints after the parasitics.
 - Both sessions: the driver of each pin over 95% of the slew limit at SS
   goes to SLVT, in each mode, because case analysis decides which arcs
   reach a pin. A pin that a port drives has no driver cell and stays as it
-  is. On each hold path under a floor of 3 ps, the SLVT swaps
-  are undone, and LVT cells whose worst setup path in the mode keeps more
+  is. On each hold path under a floor of 5.1 ps (3 ps plus the 2.1 ps
+  by which this stage's view read over sign-off's on release 1.1's final
+  layout, see Repair margins), the SLVT swaps are undone, and LVT cells whose worst setup path in the mode keeps more
   than 28 ps go to RVT. The kit's RVT views at SS lack some arcs of the
   XOR, XNOR and half-adder cells (STA-1111), so those keep LVT. In shift
   mode the paths from ``scan_in`` keep a floor of 8 ps, because sign-off

@@ -16,9 +16,11 @@ set start [dict get {func eco/rpe_eco.odb shift swap/rpe_swap_func.odb} $mode]
 
 # Setup is repaired to 8 ps in the flow, because sign-off read the worst functional setup path of run
 # s4 3.2 ps worse than the ECO round's own timing (its budgets' reference register is picked at each
-# corner alone). Hold keeps a floor of 3 ps for the same reason. Slew keeps the flow's 5% margin.
+# corner alone). Hold keeps a floor of 3 ps plus the most that this stage's view read over sign-off's
+# on release 1.1's final layout, 2.1 ps in shift mode (flow/hold_margin.py). Slew keeps the flow's 5%
+# margin.
 set swap_setup_margin_ps 8
-set swap_hold_floor_ps 3
+set swap_hold_floor_ps 5.1
 # A cell slowed for hold keeps at least this much setup slack beyond the margin, and a register sped up
 # for slew this much hold slack beyond the floor
 set swap_slow_room_ps 20

@@ -34,9 +34,9 @@ def number(text, where):
     return value
 
 
-# Read sign-off's hold slack by endpoint, the worst over its path groups, in ps. Every row must be
-# a slack or worst row of setup or hold, or the end row, because a row of any other shape means
-# that the table is not laid out as this parser expects.
+# Read sign-off's hold slack by endpoint, the worst over its path groups, in ps. The table also
+# holds the constraints as read, clock sinks, macro arcs and pulse widths, which are passed over;
+# a slack or worst row of any kind but setup or hold stops the script.
 def read_signoff(folder):
     if not os.path.isdir(folder):
         fail(f"no sign-off folder {folder}")
@@ -71,8 +71,8 @@ def read_signoff(folder):
                         fail(f"{where}: no endpoint name")
                     if endpoint not in slacks or slack < slacks[endpoint]:
                         slacks[endpoint] = slack
-            else:
-                fail(f"{where}: a row of unknown shape: '{line.rstrip()[:80]}'")
+            elif fields[0] in ("slack", "worst"):
+                fail(f"{where}: a {fields[0]} row of unknown kind: '{line.rstrip()[:80]}'")
     if not ended:
         fail(f"{table} is cut off: no end row")
     if not slacks:

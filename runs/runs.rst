@@ -489,3 +489,13 @@ estimated wire parasitics.
      - not routed again
      - not recorded
      - :doc:`c10_clock_recovery`
+   * - r11
+     - ca75d8a
+     - ``make final`` from an empty build folder (release 1.1), timing-only sign-off
+     - +12.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,357
+     - :doc:`h2_hold_margins`
