@@ -137,8 +137,9 @@ its hold repair.
        counted by class on the final database, sign-off's mean
        port-register arrival and clock power, the metrics and power scripts
        of ``make signoff``. Clock-stage figures only rank trials.
-     - The release table from the two clean runs (not yet run for release
-       1.2)
+     - Release 1.1's hold cells counted on its own final database (run
+       r11, 6,870); the release table from the two clean runs (not yet run
+       for release 1.2)
    * - J2
      - A hold margin taken from one layout ignores the reroute after it:
        the route stage's extraction moved hold by -16.1 ps and the ECO
@@ -148,7 +149,8 @@ its hold repair.
        sign-off's on the final layout, in both modes; the ECO margin at
        least 10 ps while the round reroutes the whole block; the swap floor
        3 ps plus the measured difference.
-     - ``flow/hold_margin.py`` on the release layout (not yet run)
+     - ``flow/hold_margin.py`` on release 1.1's final layout (run r11, swap
+       floor 5.1 ps); on the release layout not yet run
    * - J3
      - A hold run at the most-shared point breaks the setup of other loads
        (the worst setup path, ``res_ready`` to a clock-gate enable, has
