@@ -884,9 +884,10 @@ setup repair, because on a routed database the resizer's estimate for it
 stopped in the global router with a segmentation fault (run e5). Hold pins
 that the resizer leaves (RSZ-0064) get a run that setup does not limit.
 Each session writes its end figures to ``eco_func.rpt`` or
-``eco_shift.rpt``, and the routing session reports hold in both modes
-before and after its routing, with the nets that the edits touched in
-``touched_nets.txt``. Each session then
+``eco_shift.rpt``. The routing session reports functional hold before and
+after its routing, and lists the nets that the edits touched in
+``touched_nets.txt``. The shift-mode hold after routing is the first line
+of the swap stage's shift session. Each session then
 legalizes with every cell that it did not add, resize or move held
 ``LOCKED``, so that only its own cells move, and falls back to legalizing
 with every cell free when no site is found.

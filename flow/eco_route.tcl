@@ -236,25 +236,19 @@ dict for {corner tag} $corners {
 }
 progress eco "end: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
 
-# Report hold in shift mode too, and the swing of each mode from the end of its repair session
-set hold_func [sta::time_sta_ui [sta::worst_slack_cmd min]]
-read_constraints sdc/${design}_shift.sdc
-unset_case_analysis [get_ports scan_en]
-set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set swings {}
-foreach mode {func shift} {
-  set stream [open $out_dir/eco_${mode}.rpt]
-  regexp -line {^hold_wns_ps (\S+)$} [read $stream] -> repaired
-  close $stream
-  set routed_hold [expr {$mode eq "func" ? $hold_func : $hold_shift}]
-  lappend swings $mode $repaired $routed_hold
-  progress eco "$mode: hold WNS [format %.1f $repaired] ps after repair, [format %.1f $routed_hold] ps after routing"
+# Report the functional hold swing from the end of the repair session. The shift swing is read from the
+# swap stage's first line, since a session that reads a second mode's constraints on top of the first
+# keeps the first one's exceptions.
+set stream [open $out_dir/eco_func.rpt]
+if {![regexp -line {^hold_wns_ps (\S+)$} [read $stream] -> repaired]} {
+  error "eco: eco_func.rpt holds no hold_wns_ps line"
 }
+close $stream
+set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+progress eco "func: hold WNS [format %.1f $repaired] ps after repair, [format %.1f $routed_hold] ps after routing"
 set figures [open $out_dir/eco.rpt w]
-foreach {mode repaired routed_hold} $swings {
-  puts $figures "hold_wns_${mode}_repaired_ps [format %.1f $repaired]"
-  puts $figures "hold_wns_${mode}_routed_ps [format %.1f $routed_hold]"
-}
+puts $figures "hold_wns_func_repaired_ps [format %.1f $repaired]"
+puts $figures "hold_wns_func_routed_ps [format %.1f $routed_hold]"
 puts $figures "edited_nets $edited"
 puts $figures "eco_applied 1"
 puts $figures "whole_block_routed $whole_block"

@@ -30,17 +30,19 @@ module rpe_config (
     .q   (request_sync)
   );
 
-  // Capture on the rising request only, while the ring holds the shadow.
-  // The previous value clears in reset, so a request that is already high
-  // at release is taken as new.
+  // Capture on a rising request seen out of reset only. The previous value
+  // is set in reset, so a request that is already high at release is not
+  // taken: the ring may be withdrawing it, and its shadow and flag may be
+  // changing. It is acknowledged, and the core's own fetch brings a fresh
+  // transfer.
   always @(posedge clk) begin
     if (rst)
-      request_last <= 1'b0;
+      request_last <= 1'b1;
     else
       request_last <= request_sync;
   end
 
-  wire capture = request_sync & !request_last & !rst;
+  wire capture = request_sync & !request_last;
 
   // Apply the limits on the way in
   wire [1:0] survivors_in = shadow[185:184];
@@ -71,14 +73,12 @@ module rpe_config (
       fetch <= !loaded & !capture;
   end
 
-  // Acknowledge until the request falls
+  // Acknowledge every request seen out of reset until it falls
   always @(posedge clk) begin
     if (rst)
       ack <= 1'b0;
-    else if (capture)
-      ack <= 1'b1;
-    else if (!request_sync)
-      ack <= 1'b0;
+    else
+      ack <= request_sync;
   end
 
 endmodule

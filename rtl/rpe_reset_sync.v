@@ -11,8 +11,10 @@ module rpe_reset_sync (
   reg stage1;
   reg stage2;
 
-  // Pass assertion and release through both stages, so the logic and the
-  // ports of the domain enter and leave reset on the same edge.
+  // Pass assertion and release through both stages. The ports are gated
+  // from the edge at which the second stage rises, and the logic takes its
+  // reset values at the next edge. Both leave reset at the edge at which the
+  // second stage falls.
   always @(posedge clk) begin
     stage1 <= !rst_n;
     stage2 <= stage1;

@@ -46,11 +46,11 @@ scheme = "synchroniser"
 from = ["core_config.ack_reg", "core_config.fetch_reg"]
 reason = "acknowledge and fetch request, taken by the ring through two-stage synchronizers"
 
-# Shadow and its valid flag, held while the request is high
+# Shadow and its valid flag, still around every capture
 [[crossing]]
 scheme = "qualified"
 from = ["ring.shadow_reg*", "ring.flag_reg"]
-reason = "the ring holds the shadow and its flag stable while its request is high, and the core captures them only on the synchronized request's rising edge"
+reason = "the ring changes the shadow and its flag only at the edge that raises its request or, in a ring reset, at the one that drops it; the core captures them only on a rising synchronized request seen out of its own reset, at least two core periods after the request rose and at least seven before the ring's next edge"
 
 # Reset pins in functional mode
 [[crossing]]
