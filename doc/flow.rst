@@ -485,8 +485,11 @@ early and late, and the macros by 10%, because their only view is typical.
    * - ``set_max_delay`` of one core period and no hold check from
        ``ring.shadow_reg*`` and ``ring.flag_reg`` to ``core_clk``
      - Both
-     - The shadow and its flag stay still while the request is high, and the
-       core takes them only on the synchronized request's rising edge
+     - The shadow and its flag change only at a ring edge that takes an
+       update, while the request is low, and at the edge that drops the
+       request in a ring reset. The core takes them only on a rising
+       synchronized request seen out of its own reset, at least seven core
+       periods before the ring's next edge
    * - ``set_max_delay`` of one core period and no hold check from
        ``core_clk`` to ``ring.ack_synchronizer.stage1_reg`` and
        ``ring.fetch_synchronizer.stage1_reg``

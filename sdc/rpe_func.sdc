@@ -93,10 +93,11 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # one core period and not checked for hold, because the two clocks are asynchronous.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins core_config.request_synchronizer.stage1_reg/D]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins core_config.request_synchronizer.stage1_reg/D]
-# The shadow and its valid flag change only at a ring edge that raises the request, or at one that drops it
-# in a ring reset. The core takes them only on a rising synchronized request seen out of its own reset, at
-# least two core periods after the request rose and at least seven before the ring's next edge, since a
-# ring period is eleven core periods. They are therefore bounded to one core period with no hold check.
+# The shadow and its valid flag change only at a ring edge that takes an update, while the request is low,
+# and at the edge that drops the request in a ring reset. The core takes them only on a rising synchronized
+# request seen out of its own reset, at least two core periods after the request rose and at least seven
+# before the ring's next edge, since a ring period is eleven core periods. They are therefore bounded to
+# one core period with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {ring.shadow_reg* ring.flag_reg}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {ring.shadow_reg* ring.flag_reg}] -to [get_clocks core_clk]
 

@@ -50,7 +50,7 @@ reason = "acknowledge and fetch request, taken by the ring through two-stage syn
 [[crossing]]
 scheme = "qualified"
 from = ["ring.shadow_reg*", "ring.flag_reg"]
-reason = "the ring changes the shadow and its flag only at the edge that raises its request or, in a ring reset, at the one that drops it; the core captures them only on a rising synchronized request seen out of its own reset, at least two core periods after the request rose and at least seven before the ring's next edge"
+reason = "the ring changes the shadow and its flag only at an edge that takes an update, while its request is low, and at the edge that drops the request in a ring reset; the core captures them only on a rising synchronized request seen out of its own reset, at least two core periods after the request rose and at least seven before the ring's next edge"
 
 # Reset pins in functional mode
 [[crossing]]
