@@ -255,13 +255,19 @@ Configuration ring). You program it in three steps:
    is set when an update was ignored because a transfer was still in
    progress. Write 0 into it to clear it.
 
-Updates at least 6 ``ring_clk`` periods apart are always accepted. Read
-bit 190 back after each update to see that it was taken. The read-back
-shows the chain, not the core's configuration, so the limits that the core
-applies on the way in (a survivor count of 0 taken as 1, a step limit
-above 4 taken as 4) do not appear. A job runs under the configuration that
-was current when its beat 0 was accepted, so an update never changes a job
-in flight.
+Updates at least 6 ``ring_clk`` periods apart are accepted. After a core
+release the core's fetch takes the ring like an update made when
+``job_ready`` rises, and an update while a transfer waits for a core in
+reset is ignored. Read bit 190 back after each update to see that it was
+taken. The read-back shows the chain, not the core's configuration, so the
+limits that the core applies on the way in (a survivor count of 0 taken as
+1, a step limit above 4 taken as 4) do not appear. A job runs under the
+configuration that was current when its beat 0 was accepted, so an update
+never changes a job in flight.
+
+``ring_clk`` can stop while neither reset is asserted. An update sampled
+before the stop still lands, and the core's fetch after a core release
+waits until the clock runs again.
 
 Resets
 ------
@@ -269,17 +275,21 @@ Resets
 Each reset pin passes through a two-stage synchronizer on its own clock,
 for both assertion and release. Both clocks must therefore run while a
 reset is asserted, and each reset must be held for at least 8 cycles of
-its clock. The logic and the ports of a domain enter reset on the second
-clock edge after the pin falls and leave it together. In functional mode
-the reset pins are asynchronous, and their hold is not checked.
+its clock. The edges at which the ports and the logic of a domain enter and
+leave reset are given in the interface document, section Resets. In
+functional mode the reset pins are asynchronous, and their hold is not
+checked.
 
 At power-up, assert both resets with both clocks running, release
 ``ring_rst_n``, program the ring and update it, then release
 ``core_rst_n``. The core then starts with your configuration. The
 transfer of that update waits for the core's release, and any further
-update until then is ignored and sets bit 190. If you release the core
-first, it starts with the reset values of the ring, and your update takes
-effect for the jobs whose beat 0 is accepted after it lands.
+update until then is ignored and sets bit 190. At its release the core
+acknowledges the waiting transfer without taking it, and its own fetch then
+brings your configuration within the time given for ``job_ready`` below.
+If you release the core first, it starts with the reset values of the ring,
+and your update takes effect for the jobs whose beat 0 is accepted after it
+lands.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -302,23 +312,25 @@ and sets bit 190, like any update during a transfer.
    * - ``job_ready``
      - Low
      - Rises once the configuration has landed, within 8 ``ring_clk``
-       periods of the release. The intake drops beats until one with
-       ``job_first`` high.
+       periods of the core's release, or of the ring's release if that is
+       later. The intake drops beats until one with ``job_first`` high.
    * - ``req_valid``
      - Low
      - Stays low until ``fill_valid`` has been low for 512 consecutive
        cycles, and then until a job has been ranked
    * - ``req_data``
-     - Keeps its last value, unknown after power-up
+     - Keeps the value it has after the third edge after the pin falls,
+       unknown after power-up
      - Valid only with ``req_valid``
    * - ``res_valid``
      - Low, and a waiting result is lost
      - Low until the first new job's result
    * - ``res_data``
-     - Keeps its last value, unknown after power-up
+     - Keeps the value it has after the third edge after the pin falls,
+       unknown after power-up
      - Valid only with ``res_valid``
    * - ``fill_valid``, ``fill_data``
-     - Rows are dropped
+     - Rows are dropped from the third edge after the pin falls
      - A row is written only when its tag matches an outstanding request,
        so rows of requests lost in the reset are dropped
    * - ``job_valid``, ``req_ready``, ``res_ready``
@@ -331,9 +343,12 @@ Ring reset alone
 A ring reset sets the chain to its reset values (interface document,
 section Configuration ring), clears the shadow's valid flag and any
 transfer in progress, and keeps the shadow. The core, its configuration and
-every job are untouched. During the reset ``ring_out`` shows bit 0 of the
-reset chain, which is 0, and ``ring_shift`` and ``ring_update`` are
-ignored. A transfer interrupted by a ring reset lands whole or not at all.
+every job are untouched. From the third edge after the pin falls,
+``ring_out`` shows 0, and ``ring_shift`` and ``ring_update`` are ignored
+until the ring leaves reset. A transfer interrupted by a ring reset lands
+whole or not at all, because the core takes the shadow and its flag only on
+a request that rises while the core is out of reset, and the ring changes
+neither of them around that capture.
 
 Because the flag is cleared, a core reset that follows a ring reset loads
 the reset values, not the configuration in use. After every ring reset,
@@ -343,8 +358,10 @@ Test mode
 ---------
 
 The block has 16 scan chains. ``scan_mode`` is held high for the whole
-test, and bypasses both reset synchronizers, so each domain's reset comes
-straight from its pin. ``scan_en`` high shifts the chains and opens every
+test, and bypasses both reset synchronizers, so each domain's logic takes
+its reset straight from its pin. The reset of ``job_ready``, ``req_valid``
+and ``res_valid`` still comes from the synchronizer's second stage.
+``scan_en`` high shifts the chains and opens every
 clock gate through its test enable. With ``scan_en`` low the gates follow
 their functional enables. Both clocks shift at 100 MHz, the period of the
 shift-mode constraints. Sign-off times functional mode (both pins low) and

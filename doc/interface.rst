@@ -202,6 +202,8 @@ Request port
 For every survivor the block requests two windows, one per list, and for
 every job one original. Requests go out in this order: the original, then
 for slots 0, 1 and 2 in turn the list-0 window and the list-1 window.
+``req_valid`` stays high, with ``req_data`` constant, until the request is
+accepted.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +228,10 @@ for slots 0, 1 and 2 in turn the list-0 window and the list-1 window.
      - Zero
 
 Jobs use the buffer halves alternately, starting with half 0 after every
-core reset. A window of a reference with vector (x, y) is 36 rows of 36
-samples. Sample c of row r is the reference picture's interpolated sample at
-the quarter-sample position (x + 4(c - 2), y + 4(r - 2)) relative to the
+core reset. Every job that enters the queue takes the next half, also one
+with no valid pair. A window of a reference with vector (x, y) is 36 rows of
+36 samples. Sample c of row r is the reference picture's interpolated sample
+at the quarter-sample position (x + 4(c - 2), y + 4(r - 2)) relative to the
 block's top-left sample, so the window covers every integer displacement of
 up to 2 samples from the vector, at the vector's fractional phase. The
 original is the 32 rows of 32 samples of the current block.
@@ -343,8 +346,8 @@ chain out in the same order while writing it.
 A rising edge of ``ring_update`` (high at a ``ring_clk`` edge after a low
 one) copies the chain into the shadow register and starts a transfer to the
 core. If a transfer is still in progress, the update is ignored and bit 190
-of the chain is set. It stays set until it is shifted out. Hardware setting
-the bit wins over a shift in the same cycle. ``ring_shift`` and
+of the chain is set. It stays set until it is shifted out. The bit is set
+at the edge that samples the ignored update. ``ring_shift`` and
 ``ring_update`` must not be high in the same cycle.
 
 The core takes a transfer into its current configuration as soon as it
@@ -358,7 +361,9 @@ configuration within 3 ``ring_clk`` periods. The transfer is a four-phase
 handshake through two-stage synchronizers, so an update that follows the
 previous one by less than 6 ``ring_clk`` periods can find it still in
 progress and be ignored. Updates at least 6 ``ring_clk`` periods apart are
-always accepted.
+accepted. After a core release the core's fetch takes the ring like an
+update made when ``job_ready`` rises, and an update while a transfer waits
+for a core in reset is ignored.
 
 Jobs already in the queue keep their own configuration. A job takes the
 current configuration at the moment its beat 0 is accepted, so an update
@@ -369,11 +374,15 @@ Resets
 
 Each reset is asserted and released through a two-stage synchronizer on its
 own clock, so both clocks must run while a reset is asserted, and a reset
-must be held for at least 8 cycles of its clock. The logic of a domain and
-the ports of that domain enter reset on the same clock edge, two edges after
-the reset pin falls. From that edge until the logic leaves reset,
-``job_ready``, ``req_valid`` and ``res_valid`` are low, fill rows are
-dropped, and the ring ignores ``ring_shift`` and ``ring_update``.
+must be held for at least 8 cycles of its clock. A domain's reset is
+asserted at the second clock edge after its pin falls, and from that edge
+``job_ready``, ``req_valid`` and ``res_valid`` are low. Inputs sampled at
+that edge still act. The logic takes its reset values at the next edge, the
+last at which ``req_data``, ``res_data`` and ``ring_out`` change
+(``ring_out`` then shows 0). From then until the logic leaves reset, fill
+rows are dropped and the ring ignores ``ring_shift`` and ``ring_update``.
+The reset is released at the second edge after the pin rises, and inputs
+act from the edge after it.
 
 A core reset alone:
 
@@ -383,8 +392,10 @@ A core reset alone:
 - on release, makes the core ask the ring for its shadow. The ring answers
   every such request with the shadow and its valid flag. If the flag is set,
   the core loads the shadow (with the limits above); if not, it loads the
-  reset values of the table above. ``job_ready`` rises once this has landed,
-  within 8 ``ring_clk`` periods of the release;
+  reset values of the table above. A transfer that is already waiting at the
+  release is acknowledged and not taken, and the fetch brings the shadow
+  again. ``job_ready`` rises once this has landed, within 8 ``ring_clk``
+  periods of the core's release, or of the ring's release if that is later;
 - makes the intake drop beats until one with ``job_first`` high;
 - holds back every request until ``fill_valid`` has been low for 512
   consecutive cycles after the release, which is the interpolator's maximum
@@ -397,7 +408,9 @@ A ring reset alone:
 - leaves the core, its configuration and every job untouched.
 
 A configuration transfer interrupted by a ring reset either lands whole or
-not at all, because the shadow is never cleared.
+not at all. The core takes the shadow and its valid flag only on a request
+that rises while the core is out of reset, and the ring changes neither of
+them around such a capture.
 
 Where requests meet
 -------------------

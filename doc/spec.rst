@@ -28,7 +28,7 @@ Pair p = 4i + j combines list-0 reference i with list-1 reference j
 (i, j = 0 to 3). A pair is valid when both references are valid. For each
 valid pair:
 
-- d = min(7, (|t0| + |t1|) >> 1), where t0 and t1 are the POC distances,
+- d = min(7, (\|t0\| + \|t1\|) >> 1), where t0 and t1 are the POC distances,
 - w = weight table entry d (5 bits),
 - estimate = ((c0 + c1) x w) >> 4, where c0 and c1 are the unidirectional
   costs (the sum is 25 bits, the estimate 26 bits).
@@ -356,20 +356,25 @@ with 5% on-chip variation on cells and nets.
 
 The only signals that cross between the clocks are the ring's transfer
 request, the core's acknowledge and the core's fetch request, each through
-a two-stage synchronizer (``rpe_sync``), and the shadow and its valid flag,
-which are held stable while the request is high and captured by the core
-only on the synchronized request. Each crossing is constrained with a
-maximum delay of one core period, without clock latency, and has no hold
-check.
+a two-stage synchronizer (``rpe_sync``), and the shadow and its valid flag.
+The ring changes the shadow and the flag only at the edge that takes an
+update, and clears the flag in a ring reset at the edge that drops the
+request. The request rises at the edge that takes the update, or later while
+the core still acknowledges the previous transfer. The core captures the
+shadow and the flag only on a rising synchronized request seen while it is
+out of its own reset, two to four core periods after the request rose. The
+ring's next edge then comes at least seven core periods after the capture,
+because a ring period (10 ns) is eleven core periods (909 ps). Each crossing
+is therefore constrained with a maximum delay of one core period, without
+clock latency, and has no hold check.
 
 Each reset pin passes through ``rpe_reset_sync``, which synchronizes both
-its assertion and its release. The ports of a domain and its logic therefore
-enter and leave reset on the same edge, and no neighbouring block sees an
-asynchronous edge on ``job_ready``, ``req_valid`` or ``res_valid``. In scan
-mode the synchronizer is bypassed so that the resets of the logic can be
-controlled from the pins. The three ports are gated from the synchronizer's
-second stage in every mode, so no path runs from a reset pin to an output
-port while the synchronizer is bypassed.
+its assertion and its release, so no neighbouring block sees an asynchronous
+edge on ``job_ready``, ``req_valid`` or ``res_valid``. In scan mode the
+synchronizer is bypassed so that the resets of the logic can be controlled
+from the pins. The three ports are gated from the synchronizer's second
+stage in every mode, so no path runs from a reset pin to an output port
+while the synchronizer is bypassed.
 
 Clock gating and power
 ----------------------
