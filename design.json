@@ -45,6 +45,7 @@
       "+test=fill",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=crossing",
       "+test=random +seed=7"
     ]
   },

@@ -86,6 +86,7 @@ module rpe_tb;
   int cycle = 0;
   int cycle_limit = 120000;
   real edge_time = 0.0;
+  real previous_edge_time = 0.0;
 
   function automatic void fail(input string message);
     if (!failed) begin
@@ -574,6 +575,42 @@ module rpe_tb;
   int update_config = 0;
   real update_time = -1000.0;
   real last_update_time = -1000.0;
+
+  // Ring edges that change the shadow or its flag, and the core's capture after its last release
+  real change_time = -1000.0;
+  string change_name = "none";
+  bit flag_before_change = 1'b0;
+  int config_before_change = RESET_CONFIG;
+  real capture_time = -1000.0;
+  int window_faults = 0;
+  int taken_faults = 0;
+
+  // Signed time difference in ps
+  function automatic string ps_text(input real delta);
+    return $sformatf("%s%0.1f ps", (delta < 0.0) ? "-" : "+", 1000.0 * ((delta < 0.0) ? -delta : delta));
+  endfunction
+
+  // The crossing run counts its faults and reports them at the end of its sweep
+  function automatic void crossing_fault(input string message, inout int count);
+    if (test_name != "crossing") begin
+      fail(message);
+      return;
+    end
+    count++;
+    $display("[%0d] crossing fault: %s", cycle, message);
+  endfunction
+
+  function automatic void note_change(input real when, input string name, input bit flag, input int k);
+    if (when >= capture_time - 0.0001 && when <= capture_time + core_period + 0.001)
+      crossing_fault($sformatf("%s at C%s changes the shadow or its flag inside the capture window", name,
+                               ps_text(when - capture_time)), window_faults);
+    flag_before_change = shadow_flag;
+    config_before_change = shadow_config;
+    shadow_flag = flag;
+    shadow_config = k;
+    change_time = when;
+    change_name = name;
+  endfunction
 
   function automatic void resolve_pending(input real now);
     if (update_pending && now > update_time + 2.0 * ring_period) begin
@@ -1169,6 +1206,10 @@ module rpe_tb;
   int core_reset_phase = 1;
   int core_reset_edges = 0;
   real core_release_time = 0.0;
+  real core_leave_time = 0.0;
+  real ring_release_time = 0.0;
+  real load_origin = 0.0;
+  bit load_waits_ring = 1'b0;
   bit core_quiet = 1'b0;
   bit ports_live = 1'b0;
   bit core_configured = 1'b0;
@@ -1191,6 +1232,23 @@ module rpe_tb;
     core_reset_phase = 2;
     core_reset_edges = 0;
     core_release_time = $realtime;
+    load_origin = $realtime;
+    load_waits_ring = !ring_rst_n;
+  end
+
+  // A load that waits for a ring in reset counts from the ring's release
+  always @(posedge ring_rst_n) begin
+    ring_release_time = $realtime;
+    if (load_waits_ring) begin
+      load_origin = $realtime;
+      load_waits_ring = 1'b0;
+    end
+  end
+
+  // The ring clears the flag and drops its request at the third edge after the pin falls
+  always @(negedge ring_rst_n) begin
+    repeat (3) @(posedge ring_clk);
+    note_change($realtime, "ring reset", 1'b0, shadow_config);
   end
 
   // Forget every job, request and result in flight
@@ -1212,31 +1270,45 @@ module rpe_tb;
     requested_since_reset = 1'b0;
   endfunction
 
-  // The core loads the shadow if its flag is set, else the reset values
   function automatic void release_core();
-    config_current = shadow_flag ? shadow_config : RESET_CONFIG;
     update_pending = 1'b0;
     fill_quiet = 0;
     fill_quiet_done = 1'b0;
-    $display("[%0d] core reset released, configuration %s expected, %0d rows of earlier requests still to come",
-             cycle, config_name(config_current), rows_owed(fill_births));
+    $display("[%0d] core reset released, %0d rows of earlier requests still to come", cycle, rows_owed(fill_births));
+  endfunction
+
+  // The core loads the shadow if its flag is set at the capture edge, else the reset values. The crossing
+  // is bounded to one core period, so neither may change within one period of that edge.
+  function automatic void load_core(input real when);
+    bit flag;
+    int k;
+    capture_time = when;
+    if (change_time >= when - core_period - 0.001)
+      crossing_fault($sformatf("%s at C%s changes the shadow or its flag inside the capture window", change_name,
+                               ps_text(change_time - when)), window_faults);
+    flag = (change_time >= when - 0.0001) ? flag_before_change : shadow_flag;
+    k = (change_time >= when - 0.0001) ? config_before_change : shadow_config;
+    config_current = flag ? k : RESET_CONFIG;
+    $display("[%0d] job_ready rose %0.1f ns after the core reset release, configuration %s loaded", cycle,
+             edge_time - core_release_time, config_name(config_current));
   endfunction
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
+    previous_edge_time = edge_time;
     edge_time = $realtime;
     if (!failed) begin
       if (core_reset_phase != 0)
         core_reset_edges++;
       resolve_pending(edge_time);
 
-      // Configuration load after a core reset
+      // Configuration load after a core reset, captured at the edge before job_ready is first seen high
       if (core_reset_phase != 1 && !core_configured) begin
         if (job_ready) begin
           core_configured = 1'b1;
-          $display("[%0d] job_ready rose %0.1f ns after the core reset release", cycle, edge_time - core_release_time);
-        end else if (edge_time > core_release_time + 8.0 * ring_period + core_period + 0.001)
-          fail("job_ready did not rise within 8 ring_clk periods of the core reset release");
+          load_core(previous_edge_time);
+        end else if (!load_waits_ring && edge_time > load_origin + 8.0 * ring_period + core_period + 0.001)
+          fail("job_ready did not rise within 8 ring_clk periods of the core's release, or of the ring's release if that is later");
       end
 
       // Handshakes
@@ -1297,6 +1369,8 @@ module rpe_tb;
       end
       if (core_reset_phase == 2 && core_reset_edges == 1)
         release_core();
+      if (core_reset_phase == 2 && core_reset_edges == 2)
+        core_leave_time = edge_time;
       if (core_reset_phase == 2 && core_reset_edges == 3) begin
         core_quiet = 1'b0;
         core_reset_phase = 0;
@@ -1392,8 +1466,7 @@ module rpe_tb;
     if (when - last_update_time < 4.0 * ring_period - 0.001)
       fail("bench: updates closer than 4 ring periods");
     resolve_pending(when);
-    shadow_flag = 1'b1;
-    shadow_config = k;
+    note_change(when, "update", 1'b1, k);
     update_pending = 1'b1;
     update_config = k;
     update_time = when;
@@ -1484,7 +1557,6 @@ module rpe_tb;
     $display("[%0d] ring reset asserted at %0.3f ns", cycle, $realtime);
     wait_ring_cycles(2);
     chain_model = {1'b0, reset_chain()};
-    shadow_flag = 1'b0;
     if (exercise) begin
       repeat (3) begin
         @(negedge ring_clk);
@@ -1845,6 +1917,115 @@ module rpe_tb;
     finish_run();
   endtask
 
+  // One start from both resets with a transfer waiting for the core. With a ring reset, the core leaves reset
+  // at the given offset from the ring's clearing edge E; without one, at once.
+  task automatic crossing_point(input int point, input int points, input int shadow, input int job, input real offset,
+                                input bit ring_reset);
+    real clear_edge;
+    real release_time;
+    real phase;
+    real bound;
+    string outcome;
+
+    // Start from both resets and load the shadow while the core stays in reset
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(10);
+    #(ring_period * random_fraction());
+    ring_rst_n = 1'b1;
+    chain_model = {1'b0, reset_chain()};
+    wait_ring_cycles(3);
+    ring_load(shadow);
+    ring_update_taken();
+    wait_ring_cycles(4);
+
+    // Reset the ring and release the core around its clearing edge
+    clear_edge = -1000.0;
+    if (ring_reset) begin
+      @(posedge ring_clk);
+      clear_edge = $realtime + 3.0 * ring_period;
+      #(ring_period * random_fraction());
+      ring_rst_n = 1'b0;
+      fork
+        begin
+          wait_ring_cycles(10);
+          #(ring_period * random_fraction());
+          ring_rst_n = 1'b1;
+        end
+        begin
+          release_time = clear_edge + offset - 1.5 * core_period;
+          #(release_time - $realtime - 3.0 * core_period);
+          @(posedge core_clk);
+          phase = release_time - $realtime;
+          phase = phase - core_period * $floor(phase / core_period);
+          if (phase < 0.05 || phase > core_period - 0.05)
+            release_time = release_time + 0.1;
+          #(release_time - $realtime);
+          core_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      @(negedge core_clk);
+      #(core_period * random_fraction() * 0.5);
+      core_rst_n = 1'b1;
+    end
+    wait (core_configured);
+
+    // A transfer that waited at the release must not be taken, so the capture follows the fetch
+    bound = core_leave_time + ring_period;
+    if (ring_release_time + ring_period > bound)
+      bound = ring_release_time + ring_period;
+    if (capture_time <= bound)
+      crossing_fault($sformatf("capture %0.1f ns after the core left reset comes before the ring can answer its fetch, so the waiting transfer was taken",
+                               capture_time - core_leave_time), taken_faults);
+
+    // Run one job under the configuration loaded
+    push_job(job, KIND_FULL, 0, 0, -1);
+    wait_done();
+    outcome = (config_current == RESET_CONFIG) ? "flag clear at C, reset values" : "flag set at C, shadow";
+    if (ring_reset)
+      $display("[%0d] crossing %0d of %0d: core out of reset at E%s, capture C at E%s, %s, result checked",
+               cycle, point + 1, points, ps_text(core_leave_time - clear_edge), ps_text(capture_time - clear_edge), outcome);
+    else
+      $display("[%0d] crossing %0d of %0d: no ring reset, capture C %0.1f ns after the core left reset, %s, result checked",
+               cycle, point + 1, points, capture_time - core_leave_time, outcome);
+  endtask
+
+  // Sweep the core's release across the ring reset's clearing edge in steps of a third of a core period
+  task automatic run_crossing();
+    int shadow;
+    int job;
+    int points;
+    real offset;
+    set_traffic(0, 1, 100, 100, 8, 32, 0, 0);
+    cycle_limit = 120000;
+    shadow = -1;
+    for (int c = 0; c < config_count; c++)
+      if (config_chain[c][185:184] == 2'd0 || config_chain[c][188:186] > 3'd4)
+        shadow = c;
+    job = -1;
+    for (int j = 0; j < job_count && job < 0; j++)
+      if (shadow >= 0 && model_count[j][shadow] != model_count[j][RESET_CONFIG] &&
+          expected_result(j, shadow) != expected_result(j, RESET_CONFIG))
+        job = j;
+    if (shadow < 0 || job < 0) begin
+      fail("crossing: the case needs a configuration that the limits change and a job whose result tells it from the reset values");
+      return;
+    end
+    $display("crossing: shadow configuration %s, case job %0d with %0d survivors against %0d under the reset values",
+             config_name(shadow), job, model_count[job][shadow], model_count[job][RESET_CONFIG]);
+    points = 22;
+    for (int point = 0; point < points; point++) begin
+      offset = core_period * (real'(point) / 3.0 - 4.0);
+      crossing_point(point, points + 1, shadow, job, offset, 1'b1);
+    end
+    crossing_point(points, points + 1, shadow, job, 0.0, 1'b0);
+    if (window_faults + taken_faults > 0)
+      fail($sformatf("crossing: of %0d captures, %0d had a shadow or flag change inside the window and %0d took the waiting transfer",
+                     points + 1, window_faults, taken_faults));
+    finish_run();
+  endtask
+
   task automatic run_random();
     int k;
     int updates;
@@ -1903,6 +2084,8 @@ module rpe_tb;
       load_case("workload");
     else if (test_name == "core_reset" || test_name == "ring_reset")
       load_case("reset");
+    else if (test_name == "crossing")
+      load_case("config");
     else
       load_case(test_name);
     if (test_name == "workload")
@@ -1925,6 +2108,8 @@ module rpe_tb;
       run_ring_reset();
     else if (test_name == "random")
       run_random();
+    else if (test_name == "crossing")
+      run_crossing();
     else
       fail({"unknown test ", test_name});
   end
