@@ -61,7 +61,14 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill of each threshold voltage that the routed layout holds, LVT and the clock tree's SLVT, because the
+# filler placer fills a gap beside a cell with fill of the cell's implant (DPL-0050 otherwise)
+set fill_cells {}
+foreach tag {L SL} {
+  foreach master {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
 
 # Synthesis
 set clock_period_ps 909
