@@ -28,7 +28,8 @@ set flagged [dict create]
 set stream [open $out_dir/drc_start.rpt]
 while {[gets $stream line] >= 0} {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
+    # Split on blanks, not as a Tcl list, which would drop the backslashes of escaped names
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         dict set flagged $name 1
       }
