@@ -110,6 +110,18 @@ Findings
      - Such a job makes no request and returns one result, in order, with
        the no-pair bit set.
      - ``test=ties``
+   * - R5
+     - A ring reset clears the shadow-valid flag and the transfer request
+       on one edge while a transfer waits for a core in reset. A core that
+       leaves reset just then captures the request that its synchronizer
+       still shows, with the flag changing inside its capture window, and
+       can load part of the shadow and part of the reset values.
+     - high
+     - The core takes a transfer only on a request that rises while it is
+       out of reset. A request already high at its release is acknowledged
+       and fetched again.
+     - ``test=crossing`` (capture window and waiting transfer, 23 release
+       points across the ring reset)
 
 Power and area recovery
 -----------------------
