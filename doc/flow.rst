@@ -617,7 +617,13 @@ c11 to c18.
 
 The port registers are balanced to their own mean within a 22 ps band,
 half the 5% limit, because routing moved single registers by up to 20 ps
-against the estimate; the tree leaves that group about 18 ps wide. Each
+against the estimate; the tree leaves that group about 18 ps wide. A late
+group moves one buffer stage up its branch and an early one gets pad
+buffers. The move is not checked for slew: in run m2 it put eight port
+registers on a level-2 net, where sign-off read 159.2 ps of clock slew at
+TT against the 60 ps limit, which is open. Sign-off read run m2's port
+registers at a mean of 295.9 ps at SS, against 338.0 ps in the clock
+stage's estimate. Each
 hold class then takes the skew that its paths see in the tree, and the
 hold repair below gives each pin its own need.
 
@@ -627,24 +633,31 @@ hold repair below gives each pin its own need.
    * - Figure
      - Release 1.1 (run m1)
      - Run c24
+     - Run m2
    * - Latency target
      - 395.6 ps
      - 341.0 ps
+     - 333.7 ps
    * - Port registers' mean arrival
      - 401.4 ps
      - 345.1 ps
+     - 338.0 ps
    * - Setup WNS, slow corner
      - +8.5 ps
      - -0.8 ps
+     - +7.1 ps
    * - Hold WNS
      - +9.7 ps
      - +10.0 ps
+     - +9.6 ps
    * - Pad buffers
      - 701
      - 698
+     - 634
    * - Hold buffers, functional session
      - 5,756
      - 3,410
+     - 3,409
 
 Hold repair
 ~~~~~~~~~~~
@@ -839,7 +852,9 @@ legalized. The changed nets are routed again by incremental global routing.
 The constraints are read again after each parasitics estimate, so that the
 port budgets' reference register is picked with the wires.
 Fill and decap cells go in before detailed routing, so that the router sees
-them.
+them. They come in LVT and in SLVT, because the filler placer fills a gap
+beside a cell only with fill of the cell's implant, and the clock tree is
+SLVT.
 
 After detailed routing the stage counts the router's violations
 (``build/rpe/route/drc.rpt``) and checks antennas. If any net breaks an
@@ -1079,9 +1094,9 @@ the remaining scripts one after the other. Each step writes its log to
 ``build/signoff/logs``, every step runs even when another fails, and the
 target fails when any step did, naming it. The project's own scripts are
 described in the verification document, section Own checks. The whole
-target takes hours and is not run in CI: in run m1, from an empty build
-folder on 8 threads, the flow took 3 hours 31 minutes and the sign-off
-steps 48 minutes.
+target takes hours and is not run in CI: in run m2, from an empty build
+folder on 12 threads, the flow took about 2 hours 20 minutes and the
+sign-off steps 44 minutes.
 
 Checks in CI
 ------------

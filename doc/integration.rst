@@ -49,11 +49,15 @@ database, its DEF and its SPEF (``build/rpe/final/``).
 
 The abstract and both Liberty views are committed as ``views/rpe.lef``,
 ``views/rpe_SS.lib`` and ``views/rpe_FF.lib``, made by ``make views`` at
-commit 24f7442 from the layout of ECO round e9 with the swaps of run w2
-(sign-off run s6, which passed its ``rebuilt`` check). Sign-off compares each of
-them with the file that ``make views`` builds, so a committed view that no
-longer matches the layout fails sign-off. The GDS, netlist, SPEF and SDC
-are not committed, and you rebuild them with ``make views``.
+commit 4df9781 from the layout of run m2 and committed at 6b111ab. Sign-off
+compares each of them with the file that ``make views`` builds, so a
+committed view that no longer matches the layout fails sign-off. The
+sign-off of run m2 passed this ``rebuilt`` check, with the abstract equal
+and no entry of either Liberty view different. It failed its ``clocks``
+check on clock-pin slew at TT (159.18 ps at ``intake.refs0[509]_reg/CLK``
+against the 60 ps limit, 8 of 12,155 pins over), so the layout of run m2
+is not signed off. The GDS, netlist, SPEF and SDC are not committed, and
+you rebuild them with ``make views``.
 
 The kit ships no layout of its ``fakeram_256x128`` and ``fakeram7_64x256``
 macros, so the eight macros are empty cells in the GDS. The chip's
@@ -90,12 +94,14 @@ the block's sign-off:
   from a model counts from the latest arrival instead of the earliest, and
   is optimistic by the spread between the two.
 
-On the final layout of run s6 (``tests/views/run.sh``), the model's
-input setup slack exceeded the sign-off slack by up to 58.7 ps at SS and
-35.5 ps at FF (``fill_valid``), and the single clock-to-output arc
-overstated output hold by up to 123.9 ps at SS and 55.4 ps at FF
-(``job_ready``). ``make check-views`` prints both figures for the views
-at hand, on its lines that begin with ``views: note``.
+On the final layout of run m2 (``tests/views/run.sh`` in its sign-off),
+the model's input setup slack exceeded the sign-off slack by up to 53.4 ps
+at SS and 34.4 ps at FF (``fill_valid``). Its output hold slack exceeded
+the sign-off slack by up to 199.1 ps at SS and 100.3 ps at FF
+(``job_ready``), of which the single clock-to-output arc accounts for up
+to 191.4 ps at SS and 96.4 ps at FF. ``make check-views`` prints these
+figures for the views at hand, on its lines that begin with
+``views: note``.
 
 The block's own sign-off holds every port to the specification's outside
 budgets with OCV at both corners. If your side of each path meets the
@@ -115,7 +121,7 @@ corner. Balance the chip's tree so that the registers on the far side of
 each core port are clocked at the arrival at the ``core_clk`` pin plus
 this mean.
 
-.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off run s6
+.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off of run m2
    :header-rows: 1
 
    * - Corner
@@ -124,30 +130,33 @@ this mean.
      - Its arrival
      - Distance
    * - SS
-     - 349.0
-     - ``intake.staging[254]_reg``
-     - 322.3
-     - 26.7
+     - 295.9
+     - ``intake.refs1[433]_reg``
+     - 265.6
+     - 30.3
    * - TT
-     - 264.2
-     - ``intake.staging[245]_reg``
-     - 243.0
-     - 21.2
+     - 231.0
+     - ``fill.row[184]_reg``
+     - 256.6
+     - 25.6
    * - FF
-     - 217.3
-     - ``intake.staging[24]_reg``
-     - 238.6
-     - 21.3
+     - 197.1
+     - ``fill.row[184]_reg``
+     - 224.4
+     - 27.2
+
+A chip tree balanced to the arrivals of release 1.1 must be balanced again
+to these.
 
 The models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 ``core_clk`` and ``ring_clk``. These are not the mean that the budgets
 count from, so do not balance to them.
 
 Across every register and macro clock pin, gated branches included, the
-trees of the layout of run s6 span these arrivals (``tests/metrics/run.sh``
+trees of the layout of run m2 span these arrivals (``tests/metrics/run.sh``
 on its final database):
 
-.. list-table:: Whole-tree arrival, ps, layout of run s6
+.. list-table:: Whole-tree arrival, ps, layout of run m2
    :header-rows: 1
 
    * - Clock
@@ -156,20 +165,20 @@ on its final database):
      - Latest
    * - ``core_clk``
      - SS
-     - 196.2
-     - 421.8
+     - 176.5
+     - 380.1
    * - ``core_clk``
      - FF
-     - 127.2
-     - 257.2
+     - 123.3
+     - 273.3
    * - ``ring_clk``
      - SS
-     - 132.6
-     - 302.0
+     - 123.5
+     - 295.5
    * - ``ring_clk``
      - FF
-     - 85.1
-     - 191.6
+     - 81.9
+     - 199.4
 
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its port
 budgets also count from the mean arrival at the ring's port registers, but
@@ -437,7 +446,7 @@ the bench's own, the same on the RTL and on every netlist of it.
      - As idle
      - 18,000
 
-.. list-table:: Power at TT, mW, layout of sign-off run s6
+.. list-table:: Power at TT, mW, layout of run m2
    :header-rows: 1
 
    * - Load
@@ -449,54 +458,56 @@ the bench's own, the same on the RTL and on every netlist of it.
      - Standard cells
      - Share of full load
    * - Full load
-     - 11.25
-     - 11.68
-     - 12.13
+     - 9.10
+     - 11.70
+     - 11.00
      - 24.72
-     - 0.10
-     - 35.06
+     - 0.12
+     - 31.80
      - 100.00%
    * - Partial load
-     - 4.46
-     - 2.99
-     - 4.25
+     - 3.42
+     - 3.00
+     - 3.12
      - 8.42
-     - 0.10
-     - 11.71
-     - 33.40%
+     - 0.13
+     - 9.54
+     - 29.99%
    * - Idle
-     - 2.24
+     - 1.54
      - 0.18
-     - 1.53
+     - 0.44
      - 1.03
-     - 0.13
-     - 3.95
-     - 11.26%
+     - 0.16
+     - 2.16
+     - 6.80%
    * - Idle, buses still
-     - 2.24
+     - 1.54
      - 0.18
-     - 0.08
+     - 0.07
      - 1.03
-     - 0.13
-     - 2.50
-     - 7.13%
+     - 0.16
+     - 1.79
+     - 5.64%
 
 The figures come from ``tests/power/run.sh --groups --spef
 build/rpe/final/rpe_final.spef build/rpe/final/rpe_final.odb`` on the final
-database of sign-off run s6 (layout built at commit 24f7442), which took
-2,643 s. Standard-cell power is the sum of the clock, register and
+database of run m2 (layout built at commit 4df9781), which took
+2,972 s. Standard-cell power is the sum of the clock, register and
 combinational groups, and the leakage column is the part of it that the
 timer reports as leakage. The specification limits idle standard-cell power
 to 14% of full load and partial-load power to 48%. On this layout idle is
-11.26% and partial load 33.40%, so both limits are met. The largest idle
-parts are the ungated tree's balancing buffers (``clock_pad*``, 542 cells,
-1.57 mW, 39.8% of idle with the buses still) and the fill ports' hold
-buffers (0.92 mW).
+6.80% and partial load 29.99%, so both limits are met. The ungated
+``core_clk`` tree takes 1.63 mW of idle (75.6%), most of it in its
+balancing buffers (``clock_pad*``, 490 cells, 0.89 mW, 41.0% of idle) and
+its leaf buffers (``clkbuf_leaf*``, 58 cells, 0.37 mW). The next largest
+idle parts are the input buffers of the fill and job ports (0.16 mW and
+0.15 mW).
 
 The macros have a typical view only, so the macro column is an estimate.
-Sign-off run s6 reported 91.5 mW for the workload at TT, of which 60.6 mW
-in the macros and 10.1 mW in the clock network, from its own simulation of
-the workload on the final netlist.
+The sign-off of run m2 reported 88.7 mW for the workload at TT, of which
+60.6 mW in the macros and 8.3 mW in the clock network, from its own
+simulation of the workload on the final netlist.
 
 The idle run changes the job and fill buses in every cycle, as the
 interface allows, so its figure includes the port logic behind them. The
@@ -574,20 +585,20 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - VSS
      - Run
    * - Bumps at 50 um
-     - 1.29%
-     - 1.34%
-     - s6
+     - 1.32%
+     - 1.25%
+     - m2
    * - Bumps at 55 um
-     - 2.05%
-     - 1.59%
-     - s6
+     - 2.03%
+     - 1.60%
+     - m2
    * - M9 straps (block alone)
-     - 0.80%
-     - 0.74%
-     - s6
+     - 1.12%
+     - 0.62%
+     - m2
 
-On the layout of sign-off run s6 the block's own share, fed over the
-straps, is at most 0.80%, within its 1.5%. The chip grid's share, the
-difference between the bump runs and the strap run, is at most 0.60% at
-the nominal pitch (VSS) and 1.25% at the widest (VDD), within its 1.5%.
-The whole path stays at most 2.05%, against the 3% limit.
+On the layout of run m2 the block's own share, fed over the straps, is at
+most 1.12%, within its 1.5%. The chip grid's share, the difference between
+the bump runs and the strap run, is at most 0.63% at the nominal pitch
+(VSS) and 0.98% at the widest (VSS), within its 1.5%. The whole path stays
+at most 2.03%, against the 3% limit.

@@ -499,3 +499,13 @@ estimated wire parasitics.
      - 0
      - 10,357
      - :doc:`h2_hold_margins`
+   * - m2
+     - views at 4df9781, sign-off at 6b111ab (configuration crossing repair, 12 threads)
+     - ``make views`` from an empty build folder and ``make signoff``, SIGNOFF FAIL on the clock-pin slew alone
+     - +12.9
+     - 0
+     - +5.2
+     - 0
+     - 0, DRC and LVS pass
+     - 10,040
+     - :doc:`m2_crossing_layout`
