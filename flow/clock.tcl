@@ -806,32 +806,76 @@ proc port_groups {block registers} {
   return [list $result [expr {$total / $count}] $count]
 }
 
+# Return the worst late slew at the clock pins of the registers, in ps, and the pin
+proc worst_register_slew {block} {
+  set worst 0.0
+  set pin ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$iterm getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && ![string match *INF* $slew] && $slew > $worst} {
+      set worst $slew
+      set pin $name
+    }
+  }
+  return [list $worst $pin]
+}
+
 # Balance the port registers as one group to their own mean, which sign-off holds within 5% of the
 # period at every corner. The flow aims at a tighter band, because routing and extraction moved
-# single registers by up to 20 ps against the flow's estimate. A late group moves one buffer stage
-# up its branch, never across a clock gate, and an early group gets pad buffers.
+# single registers by up to 20 ps against the flow's estimate. An early group gets pad buffers. A
+# late group keeps its leaf buffer, which is made faster: an LVT leaf goes to SLVT, and an SLVT leaf
+# moves one stage up its branch, never across a clock gate, and only if no register's clock slew
+# then exceeds the worst before balancing. The registers themselves never move onto the net
+# above: that net drives buffers across the branch, and registers hung on it see its slow edge.
 set port_regs [port_registers $block]
 set port_band_ps 22
+lassign [worst_register_slew $block] slew_cap slew_cap_pin
+progress clock "worst register clock slew before port balancing [format %.1f $slew_cap] ps at the slow corner ($slew_cap_pin)"
 for {set round 1} {$round <= 3} {incr round} {
   lassign [port_groups $block $port_regs] groups port_mean port_count
+  set sped 0
   set raised 0
+  set kept 0
   set padded 0
   foreach group $groups {
     lassign $group net names mean
     set loads [lmap name $names {[$block findInst $name] findITerm CLK}]
     if {$mean > $port_mean + $port_band_ps} {
       set driver [net_driver $net]
-      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF\w+)_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> base flavor]} {
+        incr kept
         continue
       }
-      set upstream [[$driver findITerm A] getNet]
-      foreach load $loads {
-        $load disconnect
-        $load connect $upstream
+      if {$flavor eq "L"} {
+        $driver swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr sped
+        continue
       }
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
+      set upper [net_driver [[$driver findITerm A] getNet]]
+      if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+        incr kept
+        continue
+      }
+      set below [[$driver findITerm A] getNet]
+      set above [[$upper findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $above
+      estimate_parasitics -placement
+      lassign [worst_register_slew $block] slew slew_pin
+      if {$slew > $slew_cap} {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $below
+        estimate_parasitics -placement
+        incr kept
+        continue
       }
       incr raised
     } elseif {$mean < $port_mean - $port_band_ps} {
@@ -852,8 +896,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   estimate_parasitics -placement
-  progress clock "port registers, round $round: $port_count at mean [format %.1f $port_mean] ps, $raised groups moved up, $padded pad buffers"
-  if {!$raised && !$padded} {
+  progress clock "port registers, round $round: $port_count at mean [format %.1f $port_mean] ps, $sped leaf buffers to SLVT, $raised leaf buffers moved up, $kept late groups kept, $padded pad buffers"
+  if {!$sped && !$raised && !$padded} {
     break
   }
 }
@@ -868,6 +912,8 @@ foreach name $port_regs {
   }
 }
 progress clock "port registers: $port_count at mean [format %.1f $port_mean] ps, farthest [format %.1f $port_spread] ps ($port_worst)"
+lassign [worst_register_slew $block] slew slew_pin
+progress clock "worst register clock slew after port balancing [format %.1f $slew] ps at the slow corner ($slew_pin)"
 
 # Report the latency of every register group and macro before timing repair
 set groups [sink_groups [core_sinks $block $root_gates $macro_anchors]]
