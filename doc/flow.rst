@@ -617,13 +617,16 @@ c11 to c18.
 
 The port registers are balanced to their own mean within a 22 ps band,
 half the 5% limit, because routing moved single registers by up to 20 ps
-against the estimate; the tree leaves that group about 18 ps wide. A late
-group moves one buffer stage up its branch and an early one gets pad
-buffers. The move is not checked for slew: in run m2 it put eight port
-registers on a level-2 net, where sign-off read 159.2 ps of clock slew at
-TT against the 60 ps limit, which is open. Sign-off read run m2's port
-registers at a mean of 295.9 ps at SS, against 338.0 ps in the clock
-stage's estimate. Each
+against the estimate; the tree leaves that group about 18 ps wide. An
+early group gets pad buffers. A late group keeps its own leaf buffer,
+which is made faster: an LVT leaf goes to SLVT, and an SLVT leaf moves one
+stage up its branch, never across a clock gate, and only where no
+register's clock slew then exceeds the worst before balancing (60.1 ps at
+SS in the estimate). The registers never move onto the net above, which
+drives buffers across the branch: eight port registers hung there in run
+m2 read 159.2 ps of clock slew at TT against the 60 ps limit. In run m3
+the stage made seven leaves SLVT and moved two up, and left the port
+registers at a mean of 339.1 ps, the farthest 21.8 ps away. Each
 hold class then takes the skew that its paths see in the tree, and the
 hold repair below gives each pin its own need.
 
