@@ -73,12 +73,18 @@ if {$mode eq "func"} {
 # when the routed database reads back with router violations, and the sign-off command's notes on
 # closing (section "asap7, at 20,000 cells and more") give slack within 7 ps after such a reroute.
 set eco_setup_margin_ps 8
+# Slew is repaired to 20% below the limit, against 5% at the route stage, for the same reason: the
+# whole-block reroute moved single pins by more than 15% (run m3: a scan input from 286 ps in this
+# session's estimate to 330 ps at sign-off, a hold cell's output from 290 to 326 ps, against 320 ps),
+# and after it only threshold-voltage swaps can mend slew. On run m3's routed database the margin
+# takes 172 pins into repair at SS, against 25 at 5%.
+set eco_slew_margin_percent 20
 remove_fillers
 if {$mode eq "func"} {
   # repair_design passes over a net that case analysis holds, so scan_mode, which both modes hold, is
   # freed for it and the constraints are read again after it
   unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin $slew_margin_percent
+  repair_design -slew_margin $eco_slew_margin_percent
   read_constraints sdc/${design}_${mode}.sdc
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 }
