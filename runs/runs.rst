@@ -509,3 +509,13 @@ estimated wire parasitics.
      - 0, DRC and LVS pass
      - 10,040
      - :doc:`m2_crossing_layout`
+   * - m3
+     - views at c3d371a, sign-off at 8508027 (port-register balancing behind the leaf buffers, 12 threads)
+     - ``make views`` from run m2's placement and ``make signoff``, SIGNOFF FAIL: clock-pin slew closed (42.0 ps at TT), 2 data pins over the slew limit at SS
+     - +7.6
+     - 0
+     - +5.8
+     - 0
+     - 0, DRC and LVS pass
+     - 10,048
+     - :doc:`m3_port_balancing`
