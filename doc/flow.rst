@@ -637,30 +637,37 @@ hold repair below gives each pin its own need.
      - Release 1.1 (run m1)
      - Run c24
      - Run m2
+     - Runs m3 and m4
    * - Latency target
      - 395.6 ps
      - 341.0 ps
+     - 333.7 ps
      - 333.7 ps
    * - Port registers' mean arrival
      - 401.4 ps
      - 345.1 ps
      - 338.0 ps
+     - 339.1 ps
    * - Setup WNS, slow corner
      - +8.5 ps
      - -0.8 ps
      - +7.1 ps
+     - -3.9 ps
    * - Hold WNS
      - +9.7 ps
      - +10.0 ps
+     - +9.6 ps
      - +9.6 ps
    * - Pad buffers
      - 701
      - 698
      - 634
+     - 635
    * - Hold buffers, functional session
      - 5,756
      - 3,410
      - 3,409
+     - 3,455
 
 Hold repair
 ~~~~~~~~~~~
@@ -707,7 +714,11 @@ Repair margins
        ``flow/eco_repair.tcl`` before it reads ``sdc/rpe_func.sdc``
    * - ``slew_margin_percent``
      - 5%
-     - Electrical repair at the route stage and in the ECO round
+     - Electrical repair at the route stage, and the swap stage's slew
+       rounds
+   * - ``eco_slew_margin_percent``
+     - 20%
+     - Electrical repair in the ECO round, set in ``flow/eco_repair.tcl``
 
 The ECO round repairs the core data inputs' hold as if they came 20 ps
 early. Their budgets count from the register nearest the mean clock
@@ -840,7 +851,12 @@ the reroute leaves; the outliers' causes are open (see the README).
 
 Repair after routing keeps 5% below the slew limit, because on the first
 routed layout sign-off's extraction read 12 pins 1% over the limit that the flow's
-repair had met.
+repair had met. The ECO round keeps 20% below it, because it repairs on
+the route stage's wires and then routes the whole block again, after which
+only threshold-voltage swaps can mend slew. In run m3, with 5% there, the
+reroute took a scan input from 286.1 to 330.0 ps at SS and a hold cell's
+output from 290.2 to 325.8 ps, against 320 ps, and sign-off failed on
+both. On that routed database 172 pins at SS lie above 80% of the limit.
 
 Routing
 -------
