@@ -49,15 +49,13 @@ database, its DEF and its SPEF (``build/rpe/final/``).
 
 The abstract and both Liberty views are committed as ``views/rpe.lef``,
 ``views/rpe_SS.lib`` and ``views/rpe_FF.lib``, made by ``make views`` at
-commit 4df9781 from the layout of run m2 and committed at 6b111ab. Sign-off
+commit e2eea56 from the layout of run m4 and committed at d9bb071. Sign-off
 compares each of them with the file that ``make views`` builds, so a
 committed view that no longer matches the layout fails sign-off. The
-sign-off of run m2 passed this ``rebuilt`` check, with the abstract equal
-and no entry of either Liberty view different. It failed its ``clocks``
-check on clock-pin slew at TT (159.18 ps at ``intake.refs0[509]_reg/CLK``
-against the 60 ps limit, 8 of 12,155 pins over), so the layout of run m2
-is not signed off. The GDS, netlist, SPEF and SDC are not committed, and
-you rebuild them with ``make views``.
+sign-off of run m4 passed this ``rebuilt`` check, with the abstract equal
+and no entry of either Liberty view different, and ended in ``SIGNOFF
+PASS``. The GDS, netlist, SPEF and SDC are not committed, and you rebuild
+them with ``make views``.
 
 The kit ships no layout of its ``fakeram_256x128`` and ``fakeram7_64x256``
 macros, so the eight macros are empty cells in the GDS. The chip's
@@ -94,12 +92,12 @@ the block's sign-off:
   from a model counts from the latest arrival instead of the earliest, and
   is optimistic by the spread between the two.
 
-On the final layout of run m2 (``tests/views/run.sh`` in its sign-off),
-the model's input setup slack exceeded the sign-off slack by up to 53.4 ps
-at SS and 34.4 ps at FF (``fill_valid``). Its output hold slack exceeded
-the sign-off slack by up to 199.1 ps at SS and 100.3 ps at FF
-(``job_ready``), of which the single clock-to-output arc accounts for up
-to 191.4 ps at SS and 96.4 ps at FF. ``make check-views`` prints these
+On the final layout of run m4 (``tests/views/run.sh`` in its sign-off),
+the model's input setup slack exceeded the sign-off slack by up to 54.0 ps
+at SS (``job_valid``) and 32.8 ps at FF (``fill_valid``). Its output hold
+slack exceeded the sign-off slack by up to 221.8 ps at SS and 112.0 ps at
+FF (``job_ready``), of which the single clock-to-output arc accounts for up
+to 213.6 ps at SS and 107.8 ps at FF. ``make check-views`` prints these
 figures for the views at hand, on its lines that begin with
 ``views: note``.
 
@@ -121,7 +119,7 @@ corner. Balance the chip's tree so that the registers on the far side of
 each core port are clocked at the arrival at the ``core_clk`` pin plus
 this mean.
 
-.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off of run m2
+.. list-table:: ``core_clk`` arrival at the registers, ps, sign-off of run m4
    :header-rows: 1
 
    * - Corner
@@ -130,20 +128,20 @@ this mean.
      - Its arrival
      - Distance
    * - SS
-     - 295.9
-     - ``intake.refs1[433]_reg``
-     - 265.6
-     - 30.3
+     - 292.6
+     - ``intake.refs1[499]_reg``
+     - 264.9
+     - 27.8
    * - TT
-     - 231.0
-     - ``fill.row[184]_reg``
-     - 256.6
-     - 25.6
+     - 228.0
+     - ``fill.row[193]_reg``
+     - 256.4
+     - 28.4
    * - FF
-     - 197.1
-     - ``fill.row[184]_reg``
-     - 224.4
-     - 27.2
+     - 194.2
+     - ``fill.row[183]_reg``
+     - 224.6
+     - 30.4
 
 A chip tree balanced to the arrivals of release 1.1 must be balanced again
 to these.
@@ -153,10 +151,10 @@ The models carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 count from, so do not balance to them.
 
 Across every register and macro clock pin, gated branches included, the
-trees of the layout of run m2 span these arrivals (``tests/metrics/run.sh``
+trees of the layout of run m4 span these arrivals (``tests/metrics/run.sh``
 on its final database):
 
-.. list-table:: Whole-tree arrival, ps, layout of run m2
+.. list-table:: Whole-tree arrival, ps, layout of run m4
    :header-rows: 1
 
    * - Clock
@@ -165,20 +163,20 @@ on its final database):
      - Latest
    * - ``core_clk``
      - SS
-     - 176.5
-     - 380.1
+     - 174.3
+     - 358.5
    * - ``core_clk``
      - FF
-     - 123.3
-     - 273.3
+     - 121.3
+     - 245.6
    * - ``ring_clk``
      - SS
-     - 123.5
-     - 295.5
+     - 126.2
+     - 295.9
    * - ``ring_clk``
      - FF
-     - 81.9
-     - 199.4
+     - 84.0
+     - 199.3
 
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its port
 budgets also count from the mean arrival at the ring's port registers, but
@@ -446,7 +444,7 @@ the bench's own, the same on the RTL and on every netlist of it.
      - As idle
      - 18,000
 
-.. list-table:: Power at TT, mW, layout of run m2
+.. list-table:: Power at TT, mW, layout of run m4
    :header-rows: 1
 
    * - Load
@@ -459,54 +457,54 @@ the bench's own, the same on the RTL and on every netlist of it.
      - Share of full load
    * - Full load
      - 9.10
-     - 11.70
-     - 11.00
+     - 11.69
+     - 11.04
      - 24.72
      - 0.12
-     - 31.80
+     - 31.84
      - 100.00%
    * - Partial load
      - 3.42
      - 3.00
-     - 3.12
+     - 3.15
      - 8.42
      - 0.13
-     - 9.54
-     - 29.99%
+     - 9.57
+     - 30.05%
    * - Idle
      - 1.54
      - 0.18
-     - 0.44
+     - 0.47
      - 1.03
      - 0.16
-     - 2.16
-     - 6.80%
+     - 2.19
+     - 6.88%
    * - Idle, buses still
      - 1.54
      - 0.18
-     - 0.07
+     - 0.08
      - 1.03
      - 0.16
-     - 1.79
+     - 1.80
      - 5.64%
 
 The figures come from ``tests/power/run.sh --groups --spef
 build/rpe/final/rpe_final.spef build/rpe/final/rpe_final.odb`` on the final
-database of run m2 (layout built at commit 4df9781), which took
-2,972 s. Standard-cell power is the sum of the clock, register and
+database of run m4 (layout built at commit e2eea56), which took
+3,026 s. Standard-cell power is the sum of the clock, register and
 combinational groups, and the leakage column is the part of it that the
 timer reports as leakage. The specification limits idle standard-cell power
 to 14% of full load and partial-load power to 48%. On this layout idle is
-6.80% and partial load 29.99%, so both limits are met. The ungated
-``core_clk`` tree takes 1.63 mW of idle (75.6%), most of it in its
-balancing buffers (``clock_pad*``, 490 cells, 0.89 mW, 41.0% of idle) and
+6.88% and partial load 30.05%, so both limits are met. The ungated
+``core_clk`` tree takes 1.63 mW of idle (74.7%), most of it in its
+balancing buffers (``clock_pad*``, 490 cells, 0.89 mW, 40.5% of idle) and
 its leaf buffers (``clkbuf_leaf*``, 58 cells, 0.37 mW). The next largest
 idle parts are the input buffers of the fill and job ports (0.16 mW and
 0.15 mW).
 
 The macros have a typical view only, so the macro column is an estimate.
-The sign-off of run m2 reported 88.7 mW for the workload at TT, of which
-60.6 mW in the macros and 8.3 mW in the clock network, from its own
+The sign-off of run m4 reported 88.73 mW for the workload at TT, of which
+60.55 mW in the macros and 8.33 mW in the clock network, from its own
 simulation of the workload on the final netlist.
 
 The idle run changes the job and fill buses in every cycle, as the
@@ -585,20 +583,20 @@ activity, 5 mW for each window macro and 4 mW for each original macro.
      - VSS
      - Run
    * - Bumps at 50 um
-     - 1.32%
-     - 1.25%
-     - m2
+     - 1.31%
+     - 1.26%
+     - m4
    * - Bumps at 55 um
      - 2.03%
      - 1.60%
-     - m2
+     - m4
    * - M9 straps (block alone)
      - 1.12%
-     - 0.62%
-     - m2
+     - 0.63%
+     - m4
 
-On the layout of run m2 the block's own share, fed over the straps, is at
+On the layout of run m4 the block's own share, fed over the straps, is at
 most 1.12%, within its 1.5%. The chip grid's share, the difference between
 the bump runs and the strap run, is at most 0.63% at the nominal pitch
-(VSS) and 0.98% at the widest (VSS), within its 1.5%. The whole path stays
+(VSS) and 0.97% at the widest (VSS), within its 1.5%. The whole path stays
 at most 2.03%, against the 3% limit.

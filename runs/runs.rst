@@ -519,3 +519,23 @@ estimated wire parasitics.
      - 0, DRC and LVS pass
      - 10,048
      - :doc:`m3_port_balancing`
+   * - m4
+     - views at e2eea56, sign-off at e7914ef, release run at 77f9638 (ECO slew margin 20%, 12 threads)
+     - ``make views`` from run m3's route stage and ``make signoff``, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +5.3
+     - 0
+     - 0, DRC and LVS pass
+     - 10,052
+     - :doc:`m4_eco_slew_margin`
+   * - release 1.2
+     - 77f9638 (layout of m4)
+     - release run, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +5.3
+     - 0
+     - 0, DRC and LVS pass
+     - 10,052
+     - :doc:`release_1_2`
